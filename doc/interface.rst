@@ -52,7 +52,10 @@ Clocks and resets
        ``aclk``.
    * - ``scan_out[7:0]``
      - out
-     - Scan chain outputs. Driven low outside scan shift.
+     - Scan chain outputs, each the inverted output of its chain's last
+       flop. The RTL ties them low, and the chains are joined to them at
+       placement. Outside scan shift they follow functional data and
+       carry no meaning.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~

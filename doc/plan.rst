@@ -248,8 +248,12 @@ between them, and the sign-off configuration declares them related.
 
 The ``clk`` tree enters from the west edge, runs a trunk to the middle of
 the die and spreads by region. The SRAM clock pins are joined to the
-register tree after the tree is built, so that the banks are clocked
-with their own bank registers. The ``aclk`` tree is balanced to the
+register tree after the tree is built. Each SRAM clock pin (25 fF) gets a
+BUFx12 of its own beside the macro, fed from the tree net whose arrival
+brings the pin closest to 50 ps before the mean arrival of the registers
+that drive the SRAM's inputs. The SRAMs need 50 ps of input hold, and
+clocked that early they meet most of it without hold buffers and give the
+same time to their read paths. The ``aclk`` tree is balanced to the
 ``clk`` tree's insertion delay at the registers that cross between the
 clocks. Registers on port paths stay within the port skew limit of the
 sign-off rules (5% of the period or 30 ps from the mean arrival).

@@ -4,11 +4,12 @@ FLOW_BACKEND_SHARED = flow/common.tcl flow/corners.tcl $(FLOW_CONSTRAINTS)
 FLOW_KLAYOUT_TECH = $(FLOW_BUILD)/klayout.lyt
 FLOW_PLATFORM = $(FLOW_HOME)/platforms/asap7
 
-.PHONY: cts groute route gds FORCE
+.PHONY: cts groute route finish gds FORCE
 
 cts: $(FLOW_BUILD)/cts.odb
 groute: $(FLOW_BUILD)/groute.odb
-route: $(FLOW_BUILD)/final.odb
+route: $(FLOW_BUILD)/route.odb
+finish: $(FLOW_BUILD)/final.odb
 gds: $(FLOW_BUILD)/final.gds
 
 # A stage reruns when the contents of its inputs change, not their times.
@@ -50,8 +51,15 @@ $(FLOW_BUILD)/groute.odb: $(FLOW_BUILD)/groute.inputs
 $(FLOW_BUILD)/route.inputs: $(FLOW_BUILD)/groute.odb FORCE
 	$(call flow_digest,$(FLOW_BUILD)/groute.odb flow/route.tcl $(FLOW_BACKEND_SHARED))
 
-$(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def &: $(FLOW_BUILD)/route.inputs
+$(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/route.inputs
 	$(call flow_stage,flow/route.tcl,route)
+
+# repair on the extracted wires, fill
+$(FLOW_BUILD)/finish.inputs: $(FLOW_BUILD)/route.odb FORCE
+	$(call flow_digest,$(FLOW_BUILD)/route.odb flow/finish.tcl $(FLOW_BACKEND_SHARED))
+
+$(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def &: $(FLOW_BUILD)/finish.inputs
+	$(call flow_stage,flow/finish.tcl,finish)
 	FLOW_STAGE=final $(FLOW_OPENROAD) flow/stage_picture.tcl > $(FLOW_BUILD)/logs/final_picture.log 2>&1
 
 # KLayout technology with LEF paths counted from the DEF's folder. Streamed

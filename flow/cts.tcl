@@ -24,11 +24,12 @@ puts "detached [llength $macro_clocks] SRAM clock pins"
 # Build the tree
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx12_ASAP7_75t_L} \
     -sink_clustering_enable -repair_clock_nets
+save_stage cts_built
 
-# Nets below a root net that reach register clock pins, through buffers.
-# Clock gates sit on a shallow tree of their own and are no leaves here.
-proc leaf_nets {root} {
-    set leaves {}
+# Nets below a root net, through buffers
+# Clock gates start trees of their own and are not followed.
+proc tree_nets {root} {
+    set found {}
     set pending [list $root]
     set seen {}
     while {[llength $pending]} {
@@ -36,54 +37,18 @@ proc leaf_nets {root} {
         set pending [lrange $pending 1 end]
         if {[dict exists $seen [$net getName]]} continue
         dict set seen [$net getName] 1
-        set clocks_flops 0
+        lappend found $net
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
-            set master [[$iterm getInst] getMaster]
-            if {[string match BUF* [$master getName]]} {
-                set output [[$iterm getInst] getFirstOutput]
-                if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-                    lappend pending [$output getNet]
-                }
-            } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
-                set clocks_flops 1
+            if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} continue
+            set output [[$iterm getInst] getFirstOutput]
+            if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                lappend pending [$output getNet]
             }
         }
-        if {$clocks_flops} {
-            lappend leaves $net
-        }
     }
-    return $leaves
+    return $found
 }
-
-# Join each SRAM to the nearest leaf of its clock
-foreach entry $macro_clocks {
-    lassign $entry iterm root_name
-    set leaves [leaf_nets [$block findNet $root_name]]
-    set box [$iterm getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set best ""
-    set best_distance 1e30
-    foreach net $leaves {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} continue
-        lassign [[$driver getInst] getLocation] dx dy
-        set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-        if {$distance < $best_distance} {
-            set best $net
-            set best_distance $distance
-        }
-    }
-    if {$best eq ""} {
-        error "no leaf of $root_name for [[$iterm getInst] getName]"
-    }
-    $iterm connect $best
-    puts [format "%s/%s on %s, %.1f um from its driver" [rtl_name [$iterm getInst]] \
-        [[$iterm getMTerm] getName] [$best getName] [to_um $best_distance]]
-}
-
-write_db $build/cts_tree.odb
 
 # Time the tree
 # The port budgets count from the built tree's mean arrival, so the
@@ -92,6 +57,128 @@ set ::clock_tree_built 1
 read_sdc constraints/dmu_flow.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Clock arrival of a pin at the slow corner, in ps
+proc slow_arrival {pin} {
+    sta::worst_slack_cmd max
+    set vertex [lindex [[get_pins $pin] vertices] 0]
+    set times [::clock_arrival::at_vertex $vertex rise 1]
+    set values {}
+    dict for {clock corners} $times {
+        if {[dict exists $corners slow]} {
+            lappend values [dict get $corners slow]
+        }
+    }
+    if {![llength $values]} {
+        error "no clock arrival at $pin"
+    }
+    return [expr {[tcl::mathfunc::max {*}$values] * 1e12}]
+}
+
+# Mean clock arrival of the registers that drive a macro's inputs,
+# looking back through buffers and inverters
+proc feeding_arrival {inst} {
+    set sum 0.0
+    set count 0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        set driver [[$iterm getNet] getFirstOutput]
+        for {set depth 0} {$depth < 4 && $driver ne "NULL"} {incr depth} {
+            set source [$driver getInst]
+            set master [$source getMaster]
+            if {[$master isSequential]} {
+                set clock_pin [$source findITerm CLK]
+                if {$clock_pin ne "NULL"} {
+                    set sum [expr {$sum + [slow_arrival "[rtl_name $source]/CLK"]}]
+                    incr count
+                }
+                break
+            }
+            if {![regexp {^(BUF|INV|HB)} [$master getName]]} break
+            set driver [[[$source findITerm A] getNet] getFirstOutput]
+        }
+    }
+    if {!$count} {
+        error "no register drives [rtl_name $inst]"
+    }
+    return [expr {$sum / $count}]
+}
+
+# Hang each SRAM clock pin on its own buffer
+# The pin carries 25 fF, so each gets a BUFx12 beside it. The buffer is fed
+# from the tree net whose driver arrival, plus the buffer, comes closest to
+# the feeding registers' mean less an offset, nearer nets preferred. Clocked
+# that much early, the SRAM keeps its 50 ps input hold without hold
+# buffers and gains the same on its read paths.
+set sram_offset 50.0
+set sram_buffer_delay 22.0
+set sram_feeds {}
+foreach entry $macro_clocks {
+    lassign $entry iterm root_name
+    set inst [$iterm getInst]
+    set target [expr {[feeding_arrival $inst] - $sram_offset}]
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best ""
+    set best_cost 1e30
+    foreach net [tree_nets [$block findNet $root_name]] {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set driver_pin "[rtl_name [$driver getInst]]/[[$driver getMTerm] getName]"
+        set arrival [slow_arrival $driver_pin]
+        lassign [[$driver getInst] getLocation] dx dy
+        set distance [to_um [expr {abs($dx - $x) + abs($dy - $y)}]]
+        set estimate [expr {$arrival + $sram_buffer_delay + 0.15 * $distance}]
+        set cost [expr {abs($estimate - $target) + 0.2 * $distance}]
+        if {$cost < $best_cost} {
+            set best $net
+            set best_cost $cost
+            set best_estimate $estimate
+        }
+    }
+    if {$best eq ""} {
+        error "no tree net of $root_name for [rtl_name $inst]"
+    }
+    lappend sram_feeds [list $iterm $best $target $best_estimate]
+}
+
+# Place the buffers just outside each macro, on the pin's side
+set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set sram_index 0
+foreach feed $sram_feeds {
+    lassign $feed iterm source target estimate
+    set inst [$iterm getInst]
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set macro_box [$inst getBBox]
+    if {abs($x - [$macro_box xMin]) < abs($x - [$macro_box xMax])} {
+        set buffer_x [expr {[$macro_box xMin] - [um 2.0]}]
+    } else {
+        set buffer_x [expr {[$macro_box xMax] + [um 1.0]}]
+    }
+    set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_$sram_index]
+    set net [odb::dbNet_create $block sram_clock_$sram_index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    $buffer setLocation $buffer_x $y
+    $buffer setPlacementStatus PLACED
+    incr sram_index
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+foreach feed $sram_feeds {
+    lassign $feed iterm source target estimate
+    set pin_name "[rtl_name [$iterm getInst]]/[[$iterm getMTerm] getName]"
+    puts [format "%s from %s: target %.1f ps, estimate %.1f ps, arrival %.1f ps" \
+        $pin_name [$source getName] $target $estimate [slow_arrival $pin_name]]
+}
+
+write_db $build/cts_tree.odb
 
 # Balance aclk to clk
 # The aclk tree is a tenth the size of the clk tree and ends about 200 ps

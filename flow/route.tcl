@@ -13,13 +13,7 @@ detailed_route \
     -output_drc $build/reports/route_drc.rpt -droute_end_iter 64 -verbose 1
 check_antennas -report_file $build/reports/route_antennas.txt
 
-# Fill the rows
-filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
-check_placement -verbose
-
-save_stage final
-write_def $build/final.def
-puts "wrote $build/final.def"
+save_stage route
 
 # Extract and report the worst paths
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
