@@ -10,6 +10,7 @@ all: place
 include flow/flow.mk
 include flow/backend.mk
 include tb/netlist.mk
+include flow/handoff.mk
 
 # protocol models (rumur), outside CI
 model:
@@ -44,7 +45,7 @@ signoff: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds
 	echo "signoff command and own checks finished; see the verdict above"
 
 # The project's own checks on faulty inputs, each of which must fail
-check-faults: check-floorplan-faults netlist-sim-faults
+check-faults: check-floorplan-faults netlist-sim-faults handoff-faults
 	! python3 scripts/check_vt_share.py tests/cases/vt_share_fault.def
 
 clean:

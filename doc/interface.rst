@@ -52,10 +52,9 @@ Clocks and resets
        ``aclk``.
    * - ``scan_out[7:0]``
      - out
-     - Scan chain outputs, each the inverted output of its chain's last
-       flop. The RTL ties them low, and the chains are joined to them at
-       placement. Outside scan shift they follow functional data and
-       carry no meaning.
+     - Scan chain outputs. Each shows the inverted output of its chain's
+       last flop while ``scan_en`` is high, and is driven low while
+       ``scan_en`` is low.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~

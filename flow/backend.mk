@@ -28,7 +28,7 @@ flow_if_missing = $(if $(wildcard $(FLOW_BUILD)/$(1)),,$(FLOW_BUILD)/$(1))
 
 # Run one stage script, keep its log and fail with the script
 define flow_stage
-	$(FLOW_OPENROAD) $(1) 2>&1 | tee $(FLOW_BUILD)/logs/$(2).log; exit $${PIPESTATUS[0]}
+	$(if $(3),$(subst -threads $(FLOW_THREADS),-threads $(3),$(FLOW_OPENROAD)),$(FLOW_OPENROAD)) $(1) 2>&1 | tee $(FLOW_BUILD)/logs/$(2).log; exit $${PIPESTATUS[0]}
 endef
 
 # clock tree
@@ -51,8 +51,10 @@ $(FLOW_BUILD)/groute.odb: $(FLOW_BUILD)/groute.inputs
 $(FLOW_BUILD)/route.inputs: $(FLOW_BUILD)/groute.odb FORCE
 	$(call flow_digest,$(FLOW_BUILD)/groute.odb flow/route.tcl $(FLOW_BACKEND_SHARED))
 
+# Detailed routing is the longest stage and runs on 12 threads.
+ROUTE_THREADS = 12
 $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/route.inputs
-	$(call flow_stage,flow/route.tcl,route)
+	$(call flow_stage,flow/route.tcl,route,$(ROUTE_THREADS))
 
 # repair on the extracted wires, fill
 $(FLOW_BUILD)/finish.inputs: $(FLOW_BUILD)/route.odb FORCE

@@ -30,6 +30,27 @@ proc instance_states {} {
 remove_fillers
 set before [instance_states]
 global_route -start_incremental
+
+# Gate the scan outputs
+# The RTL ties scan_out low and the chains are joined to the pins at
+# placement, so outside scan shift each pin would show its last flop. An
+# AND with scan_en beside the pin holds it low there, as the RTL does.
+set scan_enable [[$block findBTerm scan_en] getNet]
+set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+for {set index 0} {$index < 8} {incr index} {
+    set port_net [[$block findBTerm "scan_out\[$index\]"] getNet]
+    set driver [$port_net getFirstOutput]
+    set chain_end [odb::dbNet_create $block scan_chain_end_$index]
+    $driver disconnect
+    $driver connect $chain_end
+    set gate [odb::dbInst_create $block $gate_master scan_out_gate_$index]
+    [$gate findITerm A] connect $chain_end
+    [$gate findITerm B] connect $scan_enable
+    [$gate findITerm Y] connect $port_net
+    $gate setLocation {*}[[$driver getInst] getLocation]
+    $gate setPlacementStatus PLACED
+}
+global_connect
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100
 repair_timing -hold -hold_margin 5 -max_buffer_percent 5
@@ -62,7 +83,14 @@ detailed_route -output_drc $build/reports/finish_drc.rpt -droute_end_iter 64 -ve
 check_antennas -report_file $build/reports/finish_antennas.txt
 
 # Fill the rows
-filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Each threshold flavor needs fillers of its own, the narrowest included.
+set fillers {}
+foreach flavor {R L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fillers ${cell}_ASAP7_75t_$flavor
+    }
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 

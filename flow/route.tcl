@@ -8,7 +8,6 @@ file mkdir $build/reports
 
 # Route with the global route's guides
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_thread_count 8
 detailed_route \
     -output_drc $build/reports/route_drc.rpt -droute_end_iter 64 -verbose 1
 check_antennas -report_file $build/reports/route_antennas.txt

@@ -3,10 +3,14 @@ design = "design.json"
 related_clocks = [["clk", "aclk"]]
 patience = 4
 
+# The flow's build folder; give -D flow=FOLDER to judge another copy
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth.v"
-odb = "build/flow/final.odb"
-gds = "build/flow/final.gds"
+synth = "$flow/synth.v"
+odb = "$flow/final.odb"
+gds = "$flow/final.gds"
 
 # modes
 [[mode]]
@@ -31,7 +35,33 @@ model = ["rtl/macros/fakeregfile_64x64.sv"]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and chains stitched after global placement"
+reason = "scan flops are swapped in and chains stitched after global placement, and each chain reaches its scan_out through an AND with scan_en at the finish stage"
+
+# unread inputs
+[[allow]]
+what = "unread_input"
+names = [
+    "s_axi_araddr[0]",
+    "s_axi_araddr[1]",
+    "s_axi_awaddr[0]",
+    "s_axi_awaddr[1]",
+    "s_axi_wdata[16]",
+    "s_axi_wdata[17]",
+    "s_axi_wdata[18]",
+    "s_axi_wdata[19]",
+    "s_axi_wdata[20]",
+    "s_axi_wdata[21]",
+    "s_axi_wdata[22]",
+    "s_axi_wdata[23]",
+    "s_axi_wdata[24]",
+    "s_axi_wdata[25]",
+    "s_axi_wdata[26]",
+    "s_axi_wdata[27]",
+    "s_axi_wdata[28]",
+    "s_axi_wdata[29]",
+    "s_axi_wdata[30]",
+]
+reason = "registers are 32-bit words, so the two low address bits are not decoded (any write strobe but 0xF is refused), and no register field is written in data bits 30 to 16"
 
 # resets
 [[crossing]]
