@@ -282,6 +282,18 @@ um (46.08%, 428 rows) and the die 239.76 by 119.88 um.
 .. list-table::
    :header-rows: 1
 
+   * - Outline, fixed at RTL freeze
+     - Value
+   * - Die
+     - 239.76 by 119.88 um, 28,742.4 um2
+   * - Core
+     - 235.44 by 115.56 um, 27,207.4 um2
+   * - Starting utilization
+     - 46.08%
+
+.. list-table::
+   :header-rows: 1
+
    * - Region
      - Contents
    * - North edge, full width

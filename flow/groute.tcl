@@ -5,6 +5,35 @@ set ::clock_tree_built 1
 load_stage cts
 set_propagated_clock [all_clocks]
 file mkdir $build/reports
+set block [ord::get_db_block]
+
+# Gate the scan outputs
+# The RTL ties scan_out low and the chains are joined to the pins at
+# placement, so outside scan shift each pin would show its last flop. An
+# AND with scan_en ahead of the port buffer holds it low there, as the RTL
+# does.
+set scan_enable [[$block findBTerm scan_en] getNet]
+set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+for {set index 0} {$index < 8} {incr index} {
+    set port_net [[$block findBTerm "scan_out\[$index\]"] getNet]
+    set buffer [[$port_net getFirstOutput] getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]]} {
+        error "scan_out\[$index\] is driven by [$buffer getName], not by a port buffer"
+    }
+    set buffer_input [$buffer findITerm A]
+    set chain_end [$buffer_input getNet]
+    set gated [odb::dbNet_create $block scan_out_gated_$index]
+    $buffer_input disconnect
+    $buffer_input connect $gated
+    set gate [odb::dbInst_create $block $gate_master scan_out_gate_$index]
+    [$gate findITerm A] connect $chain_end
+    [$gate findITerm B] connect $scan_enable
+    [$gate findITerm Y] connect $gated
+    $gate setLocation {*}[$buffer getLocation]
+    $gate setPlacementStatus PLACED
+}
+global_connect
+detailed_placement
 
 # Route signals on M2 to M7 and the tree on M4 to M7. M1 carries the cell
 # pins alone, and M8 and M9 stay with the power grid.
@@ -26,12 +55,23 @@ global_route -congestion_iterations 50 -verbose \
 # diode cell, so the check is expected to find nothing to repair.
 check_antennas -report_file $build/reports/groute_antennas.txt
 
-# Repair setup on the global routes
-# Hold stays with the clock tree stage, whose gated branches set it.
+# Repair on the global routes
+# On the routed wires sign-off read one port path 20 ps later than the
+# flow had, so setup keeps 15 ps in hand. Hold was repaired at the tree
+# with a 10 ps margin, which left one path 0.7 ps short at the fast
+# corner, so it is repaired once more here.
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -setup -setup_margin 15 -repair_tns 100
+repair_timing -hold -hold_margin 5 -max_buffer_percent 2
 global_route -start_incremental
+detailed_placement
+
+# Legalizing the hold buffers moves cells by up to 20 um, which cost the
+# reset-gated outputs 20 ps in a trial, so setup is repaired once more by
+# sizing, with the hold buffers kept.
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 15 -repair_tns 100 -skip_buffer_removal -skip_buffering
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/groute_congestion_incremental.rpt
 check_placement -verbose

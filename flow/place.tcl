@@ -5,6 +5,14 @@ read_views
 load_stage global_place
 file mkdir $build/reports
 
+# Split the tie nets
+# Synthesis leaves one tie cell for each constant, with up to 327 loads
+# across the core. Each load gets a tie cell beside it.
+foreach {cell port} {TIEHIx1_ASAP7_75t_L H TIELOx1_ASAP7_75t_L L} {
+    set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+    repair_tie_fanout -separation 0.5 $library/$cell/$port
+}
+
 # port buffers and electrical repair
 buffer_ports -inputs -outputs
 estimate_parasitics -placement

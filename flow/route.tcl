@@ -15,7 +15,13 @@ check_antennas -report_file $build/reports/route_antennas.txt
 save_stage route
 
 # Extract and report the worst paths
+# Without a process corner the extractor leaves the wires out, and the
+# timer sees pin loads alone.
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/route.spef
+read_spef -corner slow $build/route.spef
+read_spef -corner fast $build/route.spef
 set paths $build/reports/route_paths.txt
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
     -fields {slew cap input_pins fanout} -digits 1 > $paths

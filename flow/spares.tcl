@@ -3,37 +3,49 @@
 set spare_gates {NAND2x1 NOR2x1 INVx1 AND2x2 OR2x2 AOI22x1 OAI22x1 XOR2x1 AO21x1 BUFx2}
 set spare_flop SDFHx1
 
-# Place a cluster of spare gates and flops around a point, inputs tied low
-# by a cluster's own tie cell. Gates are dont_touch. Flops take clk, so that
-# they join the tree and no register is unclocked, and are left free because
-# a dont_touch flop stops the clock tree builder.
+# Place a cluster of spare gates and flops around a point, inputs tied low.
+# Every four cells share a tie cell of their own, because one tie for a
+# whole cluster of 400 pins breaks the slew limit. Gates are dont_touch.
+# Flops take clk, so that they join the tree and no register is unclocked,
+# and are left free because a dont_touch flop stops the clock tree builder.
 proc add_spares {name x y gates flops} {
     global spare_gates spare_flop
     set db [ord::get_db]
     set block [ord::get_db_block]
-    set tie [odb::dbInst_create $block [$db findMaster TIELOx1_ASAP7_75t_R] spare_${name}_tie]
-    set tie_net [odb::dbNet_create $block spare_${name}_low]
-    [$tie findITerm L] connect $tie_net
-    set cells [list $tie]
+    set spares {}
     for {set index 0} {$index < $gates} {incr index} {
         set type [lindex $spare_gates [expr {$index % [llength $spare_gates]}]]
-        lappend cells [odb::dbInst_create $block [$db findMaster ${type}_ASAP7_75t_R] spare_${name}_$index]
+        lappend spares [odb::dbInst_create $block [$db findMaster ${type}_ASAP7_75t_R] spare_${name}_$index]
     }
     for {set index 0} {$index < $flops} {incr index} {
-        lappend cells [odb::dbInst_create $block [$db findMaster ${spare_flop}_ASAP7_75t_L] spare_${name}_flop_$index]
+        lappend spares [odb::dbInst_create $block [$db findMaster ${spare_flop}_ASAP7_75t_L] spare_${name}_flop_$index]
+    }
+
+    # Tie each group of four to its own tie cell.
+    set cells {}
+    set group 0
+    foreach spare $spares {
+        if {[llength $cells] % 5 == 0} {
+            set tie [odb::dbInst_create $block [$db findMaster TIELOx1_ASAP7_75t_R] spare_${name}_tie_$group]
+            set tie_net [odb::dbNet_create $block spare_${name}_low_$group]
+            [$tie findITerm L] connect $tie_net
+            lappend cells $tie
+            incr group
+        }
+        foreach term [$spare getITerms] {
+            if {[$term isInputSignal]} {
+                $term connect $tie_net
+            }
+        }
+        if {[string match *_flop_* [$spare getName]]} {
+            [$spare findITerm CLK] connect [[$block findBTerm clk] getNet]
+        }
+        lappend cells $spare
     }
 
     # Lay the cluster out in rows of eight around the point.
     set index 0
     foreach cell $cells {
-        foreach term [$cell getITerms] {
-            if {[$term isInputSignal]} {
-                $term connect $tie_net
-            }
-        }
-        if {[string match *_flop_* [$cell getName]]} {
-            [$cell findITerm CLK] connect [[$block findBTerm clk] getNet]
-        }
         set column [expr {$index % 8 - 4}]
         set row [expr {$index / 8 - [llength $cells] / 16}]
         $cell setLocation [um [expr {$x + 1.6 * $column}]] [um [expr {$y + 0.54 * $row}]]
@@ -88,7 +100,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 foreach net [[ord::get_db_block] getNets] {
-    if {[string match spare_*_low [$net getName]]} {
+    if {[string match spare_*_low_* [$net getName]]} {
         $net setDoNotTouch 1
     }
 }

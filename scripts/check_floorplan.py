@@ -88,7 +88,7 @@ proc next_scan_inputs {net} {
             set pin [[$term getMTerm] getName]
             if {$pin eq "SI"} {
                 lappend found [list flop $inst]
-            } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+            } elseif {[regexp {^(BUF|INV|HB)} $master] || ([string match scan_out_gate_* [$inst getName]] && $pin eq "A")} {
                 foreach out [$inst getITerms] {
                     if {[$out isOutputSignal]} { lappend queue [$out getNet] }
                 }
@@ -180,7 +180,13 @@ lappend out "\"supply_layers\": [jlist [lmap layer [dict keys $supply] {quote $l
 set signal {}
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    foreach layer [[$net getWire] getLayers] { dict set signal [$layer getName] 1 }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin [$net getWire]
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+            dict set signal [[$decoder getLayer] getName] 1
+        }
+    }
 }
 lappend out "\"signal_layers\": [jlist [lmap layer [dict keys $signal] {quote $layer}]]"
 

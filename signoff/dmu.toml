@@ -35,7 +35,7 @@ model = ["rtl/macros/fakeregfile_64x64.sv"]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and chains stitched after global placement, and each chain reaches its scan_out through an AND with scan_en at the finish stage"
+reason = "scan flops are swapped in and chains stitched after global placement, and each chain reaches its scan_out through an AND with scan_en added ahead of global routing"
 
 # unread inputs
 [[allow]]
