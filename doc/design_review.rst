@@ -3,18 +3,20 @@ Design review
 
 The plan was reviewed against the requirements before design work began,
 by working concrete cases through it. Each finding below has its failing
-case, the fix that the plan took, and the test or run that covers it. A
-second review added the cases S1 to S4.
+case, the fix that the plan took, the test or run that covers it, and
+its result in the whole sign-off run of the routed block (run 05 of the
+run records). A second review added the cases S1 to S4.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 40 8 27 20
+   :widths: 5 32 8 22 17 16
 
    * - Id
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - Result
    * - R1
      - A read that loses arbitration just before ``cycle_start`` is held
        through the commit and returns the new value, while the same read
@@ -24,6 +26,7 @@ second review added the cases S1 to S4.
        ``cycle_start`` returns the old value. No record is written while
        any port holds a request.
      - Bench run ``test=reads`` (83 clocks to ``commit_done``).
+     - Passes in the sign-off run of the routed block (bench on the RTL and on both netlists).
    * - R2
      - An 8-entry apply window, fed by a pick that sees only registered
        room and a two-clock buffer read, refills at 8/3 records a clock,
@@ -33,6 +36,7 @@ second review added the cases S1 to S4.
        issue edge.
      - Apply model; bench run ``test=workload`` (``apply_rate``,
        ``commit_clocks``).
+     - Passes: 4.00 records a clock, commit in 73 clocks (sign-off run).
    * - R3
      - A pick pointer that carries over between commits starts chips at
        different sources when end records arrive with skew, and their
@@ -40,6 +44,7 @@ second review added the cases S1 to S4.
      - high
      - The pick starts at source 0 at every commit.
      - Commit model; bench runs ``test=order`` and ``test=models``.
+     - Passes (sign-off run; commit model in ``make model``).
    * - R4
      - Two ``cycle_start`` pulses before ``commit_done``: with one end
        pointer per source the second end record overwrites the first on
@@ -48,6 +53,7 @@ second review added the cases S1 to S4.
      - End flag per queue entry. A ``cycle_start`` during a commit is
        counted and opens the next commit when this one is done.
      - Commit model; bench runs ``test=order`` and ``test=models``.
+     - Passes (sign-off run; commit model in ``make model``).
    * - R5
      - An ``rst_n`` pulse alone, with the link neighbors running, loses
        records or leaves the two sides' credit counts unequal, and a ready
@@ -56,6 +62,7 @@ second review added the cases S1 to S4.
      - ``tx_up`` and ``rxK_up``, low in reset, restart the credits. Ready
        outputs are ANDed with the synchronized reset.
      - Bench run ``test=core_reset``.
+     - Passes (sign-off run).
    * - R6
      - An ``aresetn`` pulse during a commit resets a source mask held on
        ``aclk``. A mask write in mid-commit lands in different design
@@ -66,6 +73,7 @@ second review added the cases S1 to S4.
        mask in force from the next commit opening, SLVERR for core
        registers during a core reset.
      - Bench run ``test=axi_reset``.
+     - Passes (sign-off run).
    * - R7
      - A chip with about 80 writes in one design cycle fills every remote
        queue and its log, and the end record then finds no room.
@@ -74,12 +82,14 @@ second review added the cases S1 to S4.
        holds at most 63 writes of a chip.
      - Commit model; bench runs ``test=order``, ``test=models`` and
        ``test=log``.
+     - Passes (sign-off run; commit model in ``make model``).
    * - R8
      - ``err_irq`` timed on ``aclk`` but launched on ``clk`` misses its
        output budget.
      - medium
      - ``err_irq`` is an ``aclk`` register fed by the ``clk`` sticky bits.
      - Functional-mode timing of ``err_irq``; bench run ``test=regs``.
+     - Passes: ``err_irq`` meets its output budget with 633.8 ps to spare at SS and its hold with 53.9 ps at FF (sign-off run).
    * - R9
      - An overrun change built on the coalescing database depends on an
        approval that may not come, and counting each change against its
@@ -88,6 +98,7 @@ second review added the cases S1 to S4.
      - Overrun from the base, coalescing from the overrun database, both
        counted against the base.
      - Sign-off of each revision against the base (later).
+     - Not run yet: the revisions come after this sign-off.
    * - R10
      - Fed at one point per bump 40 um apart, the bank row and the receive
        buffers drop about 5 and 6% against 3%.
@@ -96,6 +107,7 @@ second review added the cases S1 to S4.
        macro rows, and an early drop analysis at the floorplan.
      - Early drop analysis at the floorplan (run 02: 0.84% with macro
        power alone); sign-off ``ir`` later.
+     - Passes: static drop 0.98% on VDD and 1.06% on VSS against 3% (sign-off run).
    * - R11
      - The bank row needs 239 to 247 um and fits the outline only for a
        certain average cell size. 17 or 18 banks do not fit one row.
@@ -104,6 +116,7 @@ second review added the cases S1 to S4.
        short second row.
      - Floorplan check in CI (``scripts/check_floorplan.py``), which
        places the 16 banks in one row with 11.556 um channels (run 02).
+     - Passes: the floorplan check reads 16 banks in one row on the final database (sign-off run).
    * - R12
      - The size ceiling of 96,000 cells lets synthesis reach 144,000
        before the size check fails.
@@ -112,6 +125,7 @@ second review added the cases S1 to S4.
        count at the first synthesis and the bank count.
      - Cell count of the first synthesis (run 01: 41,073 cells with 16
        banks).
+     - Holds: the last synthesis has 41,052 cells as sign-off counts them.
    * - S1
      - The source ID, as configuration, would be in force only from the
        first commit opening, so writes before it carry the reset ID.
@@ -119,6 +133,7 @@ second review added the cases S1 to S4.
      - ``SOURCE_ID`` is in force from the next clock. Only the source
        mask waits for a commit opening.
      - Bench run ``test=regs``.
+     - Passes (sign-off run).
    * - S2
      - The two clocks are timed with zero skew between their pins, while
        outside the block ``aclk`` passes its own divider and tree.
@@ -127,6 +142,7 @@ second review added the cases S1 to S4.
        constraints add it to the uncertainty of every path between the
        two clocks, and chip integration checks it.
      - Functional-mode timing at both corners.
+     - Listed miss: paths between the clocks meet setup at every corner, but five ``clk`` to ``aclk`` paths miss hold at FF by up to 5.8 ps (sign-off run, pending).
    * - S3
      - A core reset of one chip loses its log and queues, so the other
        chips wait for its end record or apply its later writes a cycle
@@ -136,6 +152,7 @@ second review added the cases S1 to S4.
        and its fabric to be reset together and the memory reloaded. A
        sequence error shows a reset that broke the rule.
      - Bench run ``test=core_reset`` (sequence restart).
+     - Passes (sign-off run).
    * - S4
      - Initial receive credits are lost if a link neighbor leaves reset
        after ``rst_n``.
@@ -145,3 +162,4 @@ second review added the cases S1 to S4.
        whenever a neighbor is reset.
      - Specification rule; no block-level test can show the neighbor's
        state.
+     - No test; specification rule only.

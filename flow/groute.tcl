@@ -56,14 +56,18 @@ global_route -congestion_iterations 50 -verbose \
 check_antennas -report_file $build/reports/groute_antennas.txt
 
 # Repair on the global routes
-# On the routed wires sign-off read one port path 20 ps later than the
-# flow had, so setup keeps 15 ps in hand. Hold was repaired at the tree
-# with a 10 ps margin, which left one path 0.7 ps short at the fast
-# corner, so it is repaired once more here.
+# Against sign-off's extraction these estimates read slews up to 14% low,
+# one port path 20 ps early and the hold of paths between the clocks
+# 11 ps high, so each repair keeps a margin for that. The extra hold
+# uncertainty between the clocks holds in this session only.
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin 20
 repair_timing -setup -setup_margin 15 -repair_tns 100
-repair_timing -hold -hold_margin 5 -max_buffer_percent 2
+set_clock_uncertainty -hold 40 -from [get_clocks clk] -to [get_clocks aclk]
+set_clock_uncertainty -hold 40 -from [get_clocks aclk] -to [get_clocks clk]
+repair_timing -hold -hold_margin 8 -max_buffer_percent 2
+set_clock_uncertainty -hold 28 -from [get_clocks clk] -to [get_clocks aclk]
+set_clock_uncertainty -hold 28 -from [get_clocks aclk] -to [get_clocks clk]
 global_route -start_incremental
 detailed_placement
 

@@ -58,3 +58,39 @@ Runs
      - 0 (24.9% of resources used)
      - 
      - 14,174
+   * - 04 clock tree
+     - 144c8aa
+     - clock tree, SRAM clock buffers, hold met
+     - +3.7 (placement parasitics)
+     - 0
+     - +7.1 (slow and fast corners)
+     - 
+     - 
+     - 13,855
+   * - 04 global route
+     - 144c8aa
+     - global route
+     - +5.8 (global-route parasitics)
+     - 0
+     - -12.7 (slow and fast corners)
+     - 0 (24.46% of resources used)
+     - 
+     - 13,858
+   * - 04 detailed route, fill (first whole sign-off)
+     - c19de76 (route), aa6e5dc (fill)
+     - GDS, whole sign-off
+     - +3.2 (sign-off, SS)
+     - 0
+     - -0.7 (sign-off, FF, 1 endpoint)
+     - 
+     - 0 (router); deck passes
+     - 13,859
+   * - 05 whole sign-off (recorded)
+     - aa6e5dc
+     - GDS, whole sign-off: SIGNOFF OPEN
+     - +7.1 (sign-off, SS)
+     - 0
+     - -5.8 (sign-off, FF, 10 endpoints, -23.5 in all)
+     - 0 (24.45% of resources used)
+     - 0 (router); deck passes
+     - 13,920

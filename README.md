@@ -9,85 +9,113 @@ which the unit applies in one global order during a commit, four records
 a clock. The block is hardened flat as `dmu` in ASAP7 at 1.06 GHz
 (943 ps, SS, 0.63 V, 100 C).
 
-<img src="runs/place.png" width="480" alt="Placed dmu: bank row along the north edge, receive buffers at the south-east corner, write log at the south-west">
+<img src="runs/routed.png" width="560" alt="Routed dmu: bank row along the north edge, receive buffers at the south-east corner, write log at the south-west, pins on the south and west edges">
 
-The block is **not signed off**. It is placed, and a first clock tree
-and global route exist (runs 03), but the tree's skew (335 ps) leaves hold
-82.8 ps short, and detailed routing, GDS and a whole sign-off run are
-still to come. Every figure below comes from the RTL of commit 31bfd8c,
-which later commits leave unchanged, the bench figures from the bench of
-commit 30b3f14, and the clock tree and global route from the stages of
-commit c3b86c0.
+The block is **not signed off**. It is routed, with GDS, and its
+recorded whole sign-off run gives SIGNOFF OPEN: 26 checks pass, and hold
+at the fast corner (10 endpoints, worst -5.8 ps on a `clk` to `aclk`
+path) and slew
+at the slow corner (115 pins, worst 364 ps against 320 ps) stay open in
+signoff/pending. Every figure below comes from that run (run 05 of the
+run records), on the database that the stages of commit aa6e5dc build from the
+RTL of commit 8717f47, which is frozen.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Read throughput | 16 reads a clock on distinct banks | 16.00 | bench `test=workload` |
-| Read latency, no conflict | at most 5 clocks | 5 | bench `test=workload` |
-| Apply rate in a commit | 4 records a clock | 4.00 | bench `test=workload` |
-| Commit of 256 random writes | within 110 clocks of the last arrival | 73 | bench `test=workload` |
-| Setup at SS, 5% OCV, 28 ps uncertainty | slack not negative | +6.4 ps at placement (ideal clocks); -1.8 ps at global route | runs/02_placement.rst, runs/03_global_route.rst |
-| Apply loop slack | 150 ps | +182.5 ps at placement | runs/02_placement.rst |
-| Hold at SS and FF | slack not negative | -91.8 ps at global route (first clock tree) | runs/03_global_route.rst |
-| Outline | 2:1 at 46% starting utilization | 239.76 x 119.88 um die, 46.08% | runs/02_placement.rst |
-| SLVT share | at most 35% of cells | 6.5% at placement | runs/02_placement.rst |
-| Static IR drop | at most 3% per rail | 0.84% early, macro power only, 20 um bump array | runs/02_placement.rst |
-| Signal layers | M1 to M7, M8 and M9 for power | global route on M2 to M7, grid on M1, M2, M5 to M9; not detail-routed | runs/03_global_route.rst |
-| Cells | about 48,000 planned | 41,073 at synthesis, 41,026 placed; planned size corrected to 41,000 | runs/01_bank_count.rst, runs/02_placement.rst |
+| Read throughput | 16 reads a clock on distinct banks | 16 | sign-off bench `test=workload` |
+| Read latency, no conflict | at most 5 clocks | 5 | sign-off bench `test=workload` |
+| Apply rate in a commit | 4 records a clock | 4.00 | sign-off bench `test=workload` |
+| Commit of 256 random writes | within 110 clocks of the last arrival | 73 | sign-off bench `test=workload` |
+| Setup at SS, 5% OCV, 28 ps uncertainty | slack not negative | +7.1 ps (SS), +115.0 ps (TT), +165.5 ps (FF) | sign-off run |
+| Hold at SS and FF, 8 ps uncertainty | slack not negative | +17.2 ps (SS); **-5.8 ps (FF)**, 10 of 13,676 endpoints | sign-off run |
+| Port budgets, skew at port registers | 380, 470, 500 and 940 ps; 5% of the period | met; 29.0 ps of skew at `clk` port registers (limit 47.2) | sign-off run |
+| Slew | 320 ps (Liberty) | **115 pins over at SS**, worst 364 ps; clock pins 39.3 ps | sign-off run |
+| Apply loop slack | 150 ps | +181.9 ps at placement (estimated wires) | flow placement report |
+| Outline | 2:1 at 46% starting utilization | 239.76 x 119.88 um die, 46.08% | floorplan check |
+| SLVT share | at most 35% of cells | 6.8% of 48,468 cells | `scripts/check_vt_share.py` |
+| Static IR drop | at most 3% per rail | 0.98% (VDD), 1.06% (VSS) | sign-off run |
+| Signal layers | M1 to M7, M8 and M9 for power | signals on M1 to M7, supplies up to M9 | sign-off run, floorplan check |
+| DRC, LVS | no class of error beyond a stock block's | pass | sign-off run |
+| Scan shift | every chain at the `scan_shift` clock | 8 chains, 6,257 flops pass | `make scan-shift` |
+| Four-state | no control output unknown after reset | 58 outputs known | `make four-state` |
+| Cells | about 48,000 planned | 41,052 synthesized; 48,468 placed and routed (fill and taps left out) | sign-off run |
+| Power | none given | 161.7 mW at TT on the workload, 145.2 mW of it the SRAMs' | sign-off run |
 
-The bench figures come from `signoff run signoff/dmu.toml --only
-lock,design,bench`. Estimates from placement use the flow's wire model and
-the SRAMs' typical-only views derated by 10%, so they are estimates.
+The bench figures come from the bench runs of the whole sign-off run.
+Paths through the SRAMs are timed with their typical-only views, and
+their power is the specification's 3 and 4 mW, so those figures are
+estimates.
 
 ## Status
 
-Closed: specification (doc/interface.rst, doc/plan.rst), protocol models
-(doc/models.rst), the full RTL, the reference model and the self-checking
-bench (eleven runs, coverage 99.2% of lines and 97.6% of branches,
-mutants 96.7% and 100%), constraints for both modes, synthesis, and the
-team's own stages from floorplan through detailed placement with scan
-chains and spare cells.
+Closed: the interface specification and the plan, the protocol models,
+the full RTL, the reference model and the
+self-checking bench (eleven runs, coverage 99.2% of lines and 97.6% of
+branches, mutants 96.7% and 100%), constraints for both modes, and the
+team's own stages from floorplan through routing, fill and GDS.
 
-Open: a balanced clock tree (the first one puts the 65 clock gates on a
-tree of their own, 335 ps of skew), hold, detailed routing, GDS and a
-whole sign-off run. Until then every sign-off check beyond lock, design,
-bench, coverage, mutants, size and the early checks is unjudged.
-signoff/pending lists what is known to fail.
+The RTL is frozen at commit 8717f47. The design RTL has not changed
+since commit 31bfd8c, and 8717f47 changed only the bank SRAM's
+simulation model. No report, review finding or failing test of the
+first whole sign-off called for an RTL change, and any later one needs
+such a reason. The outline is fixed in the plan (Floorplan).
+
+The block is flat, so there is no hierarchy to time flat, and the
+sign-off check of levels has nothing to judge.
+
+Open, with their figures in signoff/pending: hold at the fast corner
+and slew at the slow corner. The flow's own estimates read both paths
+better than sign-off's extraction, and a last repair on the routed
+database is not yet possible, because the incremental detailed route
+of the finish stage diverged (run 04 record, Finish stage). The antenna check
+has nothing to judge, because the kit has no antenna rules, and the
+LVS check traces metal to pins, because the kit has no LVS deck. The
+SRAMs are timed with typical-only views. The hand-off views
+(`make handoff`) have not yet been written from this database.
 
 ## Building and testing
 
 You need the machine's `signoff` command (the project's sign-off),
 OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, Yosys with
-`read_slang`, Verilator 5, Icarus Verilog, Python 3 and GNU Make. The
-protocol models need rumur (Debian package `rumur`), outside CI.
+`read_slang`, Verilator 5, Icarus Verilog, KLayout, Python 3 and GNU
+Make. The protocol models need rumur (Debian package `rumur`), outside
+CI.
 
 The test command, which CI runs, is:
 
     make ci
 
-It runs the lock, design, bench and mutant checks, the flow through
-global placement with its own checks, the floorplan and scan check, and
-`signoff run --early` on the placed database. From a clean clone it took
-25 minutes on 8 threads (global placement about 11), over the 20-minute
-aim. Other targets:
+It runs the lock, design, bench, mutant and coverage checks, the flow
+through global placement with its own checks, the floorplan and scan
+check, and `signoff run --early` on the placed database. From a clean
+clone it took 18 minutes on 8 threads. Other targets:
 
 | Target | What it does |
 |---|---|
-| `make bench` | lock, design, bench and mutants on the RTL |
+| `make bench` | lock, design, bench, mutants and coverage on the RTL |
 | `make coverage` | coverage and mutants |
 | `make model` | the Murphi protocol models (about 11 minutes) |
 | `make synth`, `floorplan`, `pdn`, `global_place`, `place` | one flow stage each, saving a database in build/flow |
-| `make cts`, `groute`, `route`, `gds` | clock tree and routing stages, rerun only when their inputs' content changes |
-| `make signoff` | the whole sign-off run on the routed database |
+| `make cts`, `groute`, `route`, `finish`, `gds` | clock tree, routing, fill and GDS, rerun only when their inputs' content changes |
+| `make signoff` | rebuilds to GDS, runs the whole sign-off and the project's own checks (floorplan and scan, SLVT share, scan shift and four-state simulations); `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
+| `make scan-shift`, `four-state` | the netlist simulations alone (Icarus) |
+| `make handoff` | GDS, LEF, Liberty at both corners, netlist, SPEF and an SDC for each mode, in build/handoff |
+| `make check-faults` | feeds each own check a faulty input, which it must reject |
+
+On this machine (15 cores) the flow from synthesis to the routed
+database took 43 minutes from an empty build folder, 28 of them in
+detailed routing on 12 threads, and a whole sign-off run took 10
+minutes on 8 jobs with nothing else running.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
 | rtl/ | SystemVerilog, one module per file; rtl/macros/ holds the SRAM simulation models |
-| tb/, tests/cases/ | the testbench and the case files that it reads |
+| tb/, tests/cases/ | the testbenches and the case files that they read |
 | model/ | the Python reference model, the case generator and the Murphi models |
-| constraints/ | SDC by mode |
-| flow/, scripts/ | synthesis settings, the Tcl stages and the checks |
+| constraints/ | SDC by mode, and the views' SDC for hand-off |
+| flow/, scripts/ | synthesis settings, the Tcl stages and the own checks |
 | signoff/ | sign-off configuration, locked limits and the pending list |
 | doc/ | specification, protocol models and design review |
-| runs/ | run records and the layout picture |
+| runs/ | run records, the sign-off record and the layout pictures |
