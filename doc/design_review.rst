@@ -89,7 +89,7 @@ run records). A second review added the cases S1 to S4.
      - medium
      - ``err_irq`` is an ``aclk`` register fed by the ``clk`` sticky bits.
      - Functional-mode timing of ``err_irq``; bench run ``test=regs``.
-     - Passes: ``err_irq`` meets its output budget with 633.8 ps to spare at SS and its hold with 53.9 ps at FF (sign-off run).
+     - Passes: ``err_irq`` meets its output budget with 636.0 ps to spare at SS and its hold with 53.6 ps at FF (sign-off run).
    * - R9
      - An overrun change built on the coalescing database depends on an
        approval that may not come, and counting each change against its
@@ -107,7 +107,7 @@ run records). A second review added the cases S1 to S4.
        macro rows, and an early drop analysis at the floorplan.
      - Early drop analysis at the floorplan (run 02: 0.84% with macro
        power alone); sign-off ``ir`` later.
-     - Passes: static drop 0.98% on VDD and 1.06% on VSS against 3% (sign-off run).
+     - Passes: static drop 0.99% on VDD and 1.06% on VSS against 3% (sign-off run).
    * - R11
      - The bank row needs 239 to 247 um and fits the outline only for a
        certain average cell size. 17 or 18 banks do not fit one row.
@@ -142,7 +142,7 @@ run records). A second review added the cases S1 to S4.
        constraints add it to the uncertainty of every path between the
        two clocks, and chip integration checks it.
      - Functional-mode timing at both corners.
-     - Listed miss: paths between the clocks meet setup at every corner, but five ``clk`` to ``aclk`` paths miss hold at FF by up to 5.8 ps (sign-off run, pending).
+     - Listed miss: paths between the clocks meet setup at every corner, but five ``clk`` to ``aclk`` paths miss hold at FF by up to 5.9 ps (sign-off run, pending).
    * - S3
      - A core reset of one chip loses its log and queues, so the other
        chips wait for its end record or apply its later writes a cycle

@@ -3,10 +3,12 @@ Run 05: whole sign-off
 
 Run 05 is the first whole sign-off of the routed block, ``make signoff``
 with ``signoff run signoff/dmu.toml -j 8`` and the project's own checks.
-It was made twice. The first run judged the database of run 04, found
-three real faults besides the stale rows of the pending list, and the
-flow was changed and rebuilt from global placement. The second run judged
-the rebuilt database and was recorded in ``runs/signoff.csv``.
+It was made three times. The first run judged the database of run 04 and
+found three real faults besides the stale rows of the pending list, so
+the flow was changed and rebuilt from global placement. The second run
+found slew and hold still open, so the global route stage was changed
+and the back end rebuilt from the clock tree. The third run is recorded
+in ``runs/signoff.csv``.
 
 First run
 ---------
@@ -62,7 +64,7 @@ placement to GDS again. Placement gave 326 TIEHI cells, the clock tree
 stage ended at setup -0.6 ps and hold +8.4 ps on placement parasitics
 with 5,051 hold buffers, global route at +12.0 ps and +5.1 ps without
 overflow, and detailed routing converged to no violation. The second
-whole run is the one recorded in ``runs/signoff.csv``:
+whole run (recorded at first, then replaced by the third) read:
 
 .. code-block:: text
 
@@ -77,8 +79,7 @@ whole run is the one recorded in ``runs/signoff.csv``:
 The project's own checks on the same database passed: the floorplan
 and scan check, the SLVT share (6.8% of 48,468 cells), the scan shift
 simulation (8 chains, 6,257 flops, 113 s) and the four-state simulation
-(58 control outputs known 32 clocks after reset). The worst paths are
-kept in ``runs/05_worst_paths.txt`` and the layout in ``runs/routed.png``.
+(58 control outputs known 32 clocks after reset).
 
 .. list-table::
    :header-rows: 1
@@ -116,16 +117,59 @@ extraction. The hold misses were the same ``clk`` to ``aclk`` paths,
 five of them between -2.6 and -5.8 ps, and five more of under a
 picosecond elsewhere. The global route repair with a 5 ps margin had
 found them met, so its estimate reads these paths at least 11 ps better
-than sign-off does. Both misses stand in ``signoff/pending``.
+than sign-off does. Both misses were listed in ``signoff/pending`` for
+that run.
 
-Next attempt
-------------
+Third run
+---------
 
 The global route stage now repairs slew with a 20% margin and hold with
 8 ps, and with 12 ps of extra hold uncertainty between the clocks in its
-own session. The hold repair then found 891 endpoints but inserted only
-3 buffers and stopped at +4.7 ps with the extra uncertainty (RSZ-0064),
-so the estimate still sees the failing paths as met. A first rebuild
-from the clock tree database was stopped by the kernel for lack of
-memory while two detailed routes and a sign-off run shared the machine,
-and a second one was started alone.
+own session. Repair fixed 47 slew violations with 54 buffers. The hold
+repair found 891 endpoints but inserted only 3 buffers and stopped at
++4.7 ps with the extra uncertainty (RSZ-0064), so its estimate still saw
+the failing paths as met. A first rebuild from the clock tree database
+was stopped by the kernel for lack of memory while two detailed routes
+and a sign-off run shared the machine, and a second one ran alone
+(stages of commit db90c78). The third whole run read:
+
+.. code-block:: text
+
+   pass slew/func/SS: 0 pins over; worst _49212_/A2 0.2792 ns (at most 0.32)
+   pass port_buffers: 0 ports meet logic with no buffer or pad between
+   fail hold/func/FF: -0.00589 ns (at least 0), u_counters.ack_rdata[25]$_SDFF_PP0_/QN to u_regs.s_axi_rdata[25]$_SDFFE_PN0P_/D; 9 of 13676 endpoints miss, by 0.02271 ns in all
+   pass port_skew/func/SS/clk: 0.029479 ns (at most 0.04715); 0 of 1951 port registers over
+   pass drop/VDD: 0.98643 % (at most 3)
+   pass drop/VSS: 1.0603 % (at most 3)
+   SIGNOFF OPEN dmu (not signed off): 27 passed; open: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The own checks passed again: floorplan and scan, SLVT 6.8% of 48,720
+cells, scan shift through 8 chains and the four-state run. The worst
+paths are kept in ``runs/05_worst_paths.txt`` and the layout in
+``runs/routed.png``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - Second run
+     - Third run (recorded)
+   * - Setup at SS (ps)
+     - +7.1
+     - +3.2
+   * - Hold at FF (ps)
+     - -5.8, 10 endpoints
+     - -5.9, 9 endpoints
+   * - Pins over the slew limit at SS
+     - 115
+     - 0 (worst 279 ps)
+   * - Cell area (um2)
+     - 6,607.9
+     - 6,629.0
+
+Only the hold of the ``clk`` to ``aclk`` answer paths stays open. Three
+attempts have now missed it: the tree stage's 10 ps margin, and the
+global route stage's 5 ps, then 8 ps with 12 ps more between the clocks.
+Each estimate saw the paths as met. A repair on sign-off's parasitics of
+the routed database, which needs an incremental route that converges, is
+the next step.

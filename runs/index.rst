@@ -85,7 +85,7 @@ Runs
      - 
      - 0 (router); deck passes
      - 13,859
-   * - 05 whole sign-off (recorded)
+   * - 05 whole sign-off, second run
      - aa6e5dc
      - GDS, whole sign-off: SIGNOFF OPEN
      - +7.1 (sign-off, SS)
@@ -94,3 +94,12 @@ Runs
      - 0 (24.45% of resources used)
      - 0 (router); deck passes
      - 13,920
+   * - 05 whole sign-off, third run (recorded)
+     - db90c78
+     - GDS, whole sign-off: SIGNOFF OPEN
+     - +3.2 (sign-off, SS)
+     - 0
+     - -5.9 (sign-off, FF, 9 endpoints, -22.7 in all)
+     - 0 (24.45% of resources used)
+     - 0 (router); deck passes
+     - 13,941

@@ -12,13 +12,12 @@ a clock. The block is hardened flat as `dmu` in ASAP7 at 1.06 GHz
 <img src="runs/routed.png" width="560" alt="Routed dmu: bank row along the north edge, receive buffers at the south-east corner, write log at the south-west, pins on the south and west edges">
 
 The block is **not signed off**. It is routed, with GDS, and its
-recorded whole sign-off run gives SIGNOFF OPEN: 26 checks pass, and hold
-at the fast corner (10 endpoints, worst -5.8 ps on a `clk` to `aclk`
-path) and slew
-at the slow corner (115 pins, worst 364 ps against 320 ps) stay open in
-signoff/pending. Every figure below comes from that run (run 05 of the
-run records), on the database that the stages of commit aa6e5dc build from the
-RTL of commit 8717f47, which is frozen.
+recorded whole sign-off run gives SIGNOFF OPEN: 27 checks pass, and hold
+at the fast corner stays open in signoff/pending (9 endpoints, worst
+-5.9 ps on a `clk` to `aclk` path). Every figure below comes from that
+run (run 05 of the run records, third run), on the database that the
+stages of commit db90c78 build from the RTL of commit 8717f47, which is
+frozen.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -26,19 +25,19 @@ RTL of commit 8717f47, which is frozen.
 | Read latency, no conflict | at most 5 clocks | 5 | sign-off bench `test=workload` |
 | Apply rate in a commit | 4 records a clock | 4.00 | sign-off bench `test=workload` |
 | Commit of 256 random writes | within 110 clocks of the last arrival | 73 | sign-off bench `test=workload` |
-| Setup at SS, 5% OCV, 28 ps uncertainty | slack not negative | +7.1 ps (SS), +115.0 ps (TT), +165.5 ps (FF) | sign-off run |
-| Hold at SS and FF, 8 ps uncertainty | slack not negative | +17.2 ps (SS); **-5.8 ps (FF)**, 10 of 13,676 endpoints | sign-off run |
-| Port budgets, skew at port registers | 380, 470, 500 and 940 ps; 5% of the period | met; 29.0 ps of skew at `clk` port registers (limit 47.2) | sign-off run |
-| Slew | 320 ps (Liberty) | **115 pins over at SS**, worst 364 ps; clock pins 39.3 ps | sign-off run |
+| Setup at SS, 5% OCV, 28 ps uncertainty | slack not negative | +3.2 ps (SS), +113.8 ps (TT), +165.2 ps (FF) | sign-off run |
+| Hold at SS and FF, 8 ps uncertainty | slack not negative | +17.3 ps (SS); **-5.9 ps (FF)**, 9 of 13,676 endpoints | sign-off run |
+| Port budgets, skew at port registers | 380, 470, 500 and 940 ps; 5% of the period | met; 29.5 ps of skew at `clk` port registers (limit 47.2) | sign-off run |
+| Slew | 320 ps (Liberty) | worst 279 ps at SS; clock pins 38.2 ps (limit 60) | sign-off run |
 | Apply loop slack | 150 ps | +181.9 ps at placement (estimated wires) | flow placement report |
 | Outline | 2:1 at 46% starting utilization | 239.76 x 119.88 um die, 46.08% | floorplan check |
-| SLVT share | at most 35% of cells | 6.8% of 48,468 cells | `scripts/check_vt_share.py` |
-| Static IR drop | at most 3% per rail | 0.98% (VDD), 1.06% (VSS) | sign-off run |
+| SLVT share | at most 35% of cells | 6.8% of 48,720 cells | `scripts/check_vt_share.py` |
+| Static IR drop | at most 3% per rail | 0.99% (VDD), 1.06% (VSS) | sign-off run |
 | Signal layers | M1 to M7, M8 and M9 for power | signals on M1 to M7, supplies up to M9 | sign-off run, floorplan check |
 | DRC, LVS | no class of error beyond a stock block's | pass | sign-off run |
 | Scan shift | every chain at the `scan_shift` clock | 8 chains, 6,257 flops pass | `make scan-shift` |
 | Four-state | no control output unknown after reset | 58 outputs known | `make four-state` |
-| Cells | about 48,000 planned | 41,052 synthesized; 48,468 placed and routed (fill and taps left out) | sign-off run |
+| Cells | about 48,000 planned | 41,052 synthesized; 48,720 placed and routed (fill and taps left out) | sign-off run |
 | Power | none given | 161.7 mW at TT on the workload, 145.2 mW of it the SRAMs' | sign-off run |
 
 The bench figures come from the bench runs of the whole sign-off run.
@@ -63,11 +62,12 @@ such a reason. The outline is fixed in the plan (Floorplan).
 The block is flat, so there is no hierarchy to time flat, and the
 sign-off check of levels has nothing to judge.
 
-Open, with their figures in signoff/pending: hold at the fast corner
-and slew at the slow corner. The flow's own estimates read both paths
-better than sign-off's extraction, and a last repair on the routed
-database is not yet possible, because the incremental detailed route
-of the finish stage diverged (run 04 record, Finish stage). The antenna check
+Open, with its figure in signoff/pending: hold at the fast corner on
+the `clk` to `aclk` answer paths. Three repairs with margins (at the
+tree, and twice at global route) missed it, because the flow's
+estimates read these paths met. A last repair on the routed database is
+not yet possible, because the incremental detailed route of the finish
+stage diverged (run 04 record, Finish stage). The antenna check
 has nothing to judge, because the kit has no antenna rules, and the
 LVS check traces metal to pins, because the kit has no LVS deck. The
 SRAMs are timed with typical-only views. The hand-off views
