@@ -144,7 +144,11 @@ and a sign-off run shared the machine, and a second one ran alone
    SIGNOFF OPEN dmu (not signed off): 27 passed; open: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 The own checks passed again: floorplan and scan, SLVT 6.8% of 48,720
-cells, scan shift through 8 chains and the four-state run. The worst
+cells, scan shift through 8 chains and the four-state run. The second
+and third runs were started by hand on their build folders, as
+``signoff run signoff/dmu.toml -j 8 --record`` with the folder given by
+``-D flow``, and the own checks as separate make targets, rather than
+through one ``make signoff`` from a clean checkout. The worst
 paths are kept in ``runs/05_worst_paths.txt`` and the layout in
 ``runs/routed.png``.
 
