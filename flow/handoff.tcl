@@ -2,6 +2,7 @@
 
 set database $::env(HANDOFF_DB)
 set out $::env(HANDOFF_OUT)
+set name $::env(HANDOFF_NAME)
 set view $::env(HANDOFF_VIEW)
 file mkdir $out
 
@@ -11,8 +12,60 @@ switch $view {
 
         # Obstruct every occupied layer over the whole block, so that the top
         # routes around it and joins the supplies at their M9 pins.
-        puts "writing $out/dmu.lef"
-        write_abstract_lef -bloat_occupied_layers $out/dmu.lef
+        puts "writing $out/$name.lef"
+        write_abstract_lef -bloat_occupied_layers $out/$name.lef
+    }
+
+    pins {
+        read_db $database
+        set block [ord::get_db_block]
+        set die [$block getDieArea]
+        set micron [expr {double([$block getDbUnitsPerMicron])}]
+
+        # Find each signal pin's edge and its place along that edge
+        set found {}
+        foreach bterm [$block getBTerms] {
+            if {[$bterm getSigType] in {POWER GROUND}} continue
+            set boxes {}
+            foreach bpin [$bterm getBPins] {
+                lappend boxes {*}[$bpin getBoxes]
+            }
+            if {[llength $boxes] != 1} {
+                error "pin [$bterm getName] has [llength $boxes] shapes"
+            }
+            set box [lindex $boxes 0]
+            set x [expr {([$box xMin] + [$box xMax]) / 2 / $micron}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2 / $micron}]
+            if {[$box yMin] == [$die yMin]} {
+                lappend found [list south $x [$bterm getName] $box $x $y]
+            } elseif {[$box xMin] == [$die xMin]} {
+                lappend found [list west $y [$bterm getName] $box $x $y]
+            } elseif {[$box yMax] == [$die yMax]} {
+                lappend found [list north $x [$bterm getName] $box $x $y]
+            } elseif {[$box xMax] == [$die xMax]} {
+                lappend found [list east $y [$bterm getName] $box $x $y]
+            } else {
+                error "pin [$bterm getName] does not touch the die's edge"
+            }
+        }
+
+        # Number the pins west to east on the south and north edges and
+        # south to north on the west and east edges.
+        puts "writing $out/$name.pins"
+        set file [open $out/$name.pins w]
+        puts $file "# $name pin order"
+        puts $file "# edge order pin layer x_um y_um"
+        foreach edge {south west north east} {
+            set order 0
+            foreach pin [lsort -real -index 1 [lsearch -all -inline -index 0 $found $edge]] {
+                lassign $pin edge along pin_name box x y
+                incr order
+                puts $file [format "%s %d %s %s %.3f %.3f" $edge $order $pin_name \
+                    [[$box getTechLayer] getName] $x $y]
+            }
+            puts "$edge edge: $order pins"
+        }
+        close $file
     }
 
     parasitics {
@@ -21,8 +74,8 @@ switch $view {
 
         puts "extracting parasitics"
         extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-        puts "writing $out/dmu.spef"
-        write_spef $out/dmu.spef
+        puts "writing $out/$name.spef"
+        write_spef $out/$name.spef
     }
 
     constraints {
@@ -33,14 +86,14 @@ switch $view {
         source flow/corners.tcl
         read_db $database
         foreach corner {slow fast} {
-            read_spef -corner $corner $out/dmu.spef
+            read_spef -corner $corner $out/$name.spef
         }
         set ::clock_tree_built 1
         puts "reading constraints/dmu_$mode.sdc"
         read_sdc constraints/dmu_$mode.sdc
 
-        puts "writing $out/dmu_$mode.sdc"
-        write_sdc -no_timestamp -digits 3 $out/dmu_$mode.sdc
+        puts "writing $out/${name}_$mode.sdc"
+        write_sdc -no_timestamp -digits 3 $out/${name}_$mode.sdc
     }
 
     timing {
@@ -61,12 +114,15 @@ switch $view {
             rename read_slow_liberty read_liberty
         }
         read_db $database
-        read_spef $out/dmu.spef
+        read_spef $out/$name.spef
         set ::clock_tree_built 1
         read_sdc constraints/views/dmu_views.sdc
 
-        puts "writing $out/dmu_$corner.lib"
-        write_timing_model -library_name dmu_$corner -cell_name dmu $out/dmu_$corner.lib
+        # Name the library after the level and the cell after the block, so
+        # that the cell matches the abstract's macro.
+        puts "writing $out/${name}_$corner.lib"
+        write_timing_model -library_name ${name}_$corner -cell_name [[ord::get_db_block] getName] \
+            $out/${name}_$corner.lib
     }
 
     default {
