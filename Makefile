@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 SIGNOFF_OUT = build/signoff-runs
 
-.PHONY: all model bench coverage early ci signoff check-faults clean
+.PHONY: all model bench coverage early ci signoff check-faults apply-loop apply-loop-faults clean
 
 all: place
 
@@ -45,8 +45,34 @@ signoff: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds
 	echo "signoff command and own checks finished; see the verdict above"
 
 # The project's own checks on faulty inputs, each of which must fail
-check-faults: check-floorplan-faults netlist-sim-faults handoff-faults
+check-faults: check-floorplan-faults netlist-sim-faults handoff-faults apply-loop-faults
 	! python3 scripts/check_vt_share.py tests/cases/vt_share_fault.def
+
+# Apply window's one-cycle loop on a routed database at the slow corner
+APPLY_LOOP_DB = $(FLOW_BUILD)/final.odb
+APPLY_LOOP_SPEF = $(FLOW_BUILD)/final.spef
+APPLY_LOOP_SDC = constraints/dmu_func.sdc
+apply_loop_run = APPLY_LOOP_DB=$(APPLY_LOOP_DB) APPLY_LOOP_SPEF=$(1) APPLY_LOOP_SDC=$(2) \
+  QT_QPA_PLATFORM=offscreen openroad -no_init -threads 1 -exit scripts/report_apply_loop.tcl
+
+apply-loop:
+	$(call apply_loop_run,$(APPLY_LOOP_SPEF),$(APPLY_LOOP_SDC))
+
+# The loop check must fail at a clock that the loop cannot meet, and on a
+# SPEF cut down to its first net, which reads without an error.
+APPLY_LOOP_FAULTS = build/apply-loop-faults
+apply-loop-faults:
+	mkdir -p $(APPLY_LOOP_FAULTS)
+	$(call apply_loop_run,$(APPLY_LOOP_SPEF),tests/cases/apply_loop_fast_clock.sdc) \
+	  > $(APPLY_LOOP_FAULTS)/fast_clock.log 2>&1; \
+	  status=$$?; grep -E "^(FAIL|apply loop setup)" $(APPLY_LOOP_FAULTS)/fast_clock.log; \
+	  [ $$status -ne 0 ] && grep -q "^FAIL  apply loop slack is negative" $(APPLY_LOOP_FAULTS)/fast_clock.log
+	awk '{print} /^\*END/ && net {exit} /^\*D_NET/ {net = 1}' $(APPLY_LOOP_SPEF) > $(APPLY_LOOP_FAULTS)/one_net.spef
+	$(call apply_loop_run,$(APPLY_LOOP_FAULTS)/one_net.spef,$(APPLY_LOOP_SDC)) \
+	  > $(APPLY_LOOP_FAULTS)/one_net.log 2>&1; \
+	  status=$$?; grep "^FAIL" $(APPLY_LOOP_FAULTS)/one_net.log; \
+	  [ $$status -ne 0 ] && grep -q "^FAIL  net driven by .* has no parasitics" $(APPLY_LOOP_FAULTS)/one_net.log
+	@echo "apply loop check failed on both faulty inputs"
 
 clean:
 	rm -rf build/*

@@ -1,10 +1,10 @@
 # dmu clock tree, routing and GDS targets
 
-FLOW_BACKEND_SHARED = flow/common.tcl flow/corners.tcl $(FLOW_CONSTRAINTS)
+FLOW_BACKEND_SHARED = flow/common.tcl flow/corners.tcl $(FLOW_SDC)
 FLOW_KLAYOUT_TECH = $(FLOW_BUILD)/klayout.lyt
 FLOW_PLATFORM = $(FLOW_HOME)/platforms/asap7
 
-.PHONY: cts groute route finish gds FORCE
+.PHONY: cts groute route finish gds
 
 cts: $(FLOW_BUILD)/cts.odb
 groute: $(FLOW_BUILD)/groute.odb
@@ -12,28 +12,14 @@ route: $(FLOW_BUILD)/route.odb
 finish: $(FLOW_BUILD)/final.odb
 gds: $(FLOW_BUILD)/final.gds
 
-# A stage reruns when the contents of its inputs change, not their times.
-# Each stage depends on a digest file, whose recipe runs every time but
-# rewrites the file only when a digest differs. The placed database is
-# asked for only when it is missing, because the placement stages above
-# are rebuilt by time and would otherwise pull the tree after every edit
-# of flow.mk.
-define flow_digest
-	@mkdir -p $(dir $@)
-	@sha256sum $(1) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(basename $(notdir $@)) changed"; fi
-endef
-
-flow_if_missing = $(if $(wildcard $(FLOW_BUILD)/$(1)),,$(FLOW_BUILD)/$(1))
-
-# Run one stage script, keep its log and fail with the script
-define flow_stage
-	$(if $(3),$(subst -threads $(FLOW_THREADS),-threads $(3),$(FLOW_OPENROAD)),$(FLOW_OPENROAD)) $(1) 2>&1 | tee $(FLOW_BUILD)/logs/$(2).log; exit $${PIPESTATUS[0]}
-endef
+# Each stage reruns when its inputs' contents change, as in flow.mk.
+FLOW_STAGES += cts groute route finish
 
 # clock tree
-$(FLOW_BUILD)/cts.inputs: $(call flow_if_missing,place.odb) FORCE
-	$(call flow_digest,$(FLOW_BUILD)/place.odb flow/cts.tcl $(FLOW_BACKEND_SHARED))
+FLOW_INPUTS_cts = $(FLOW_BUILD)/place.odb flow/cts.tcl $(FLOW_BACKEND_SHARED)
+
+$(FLOW_BUILD)/cts.inputs: $(FLOW_BUILD)/place.odb FORCE
+	$(flow_digest)
 
 $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/cts.inputs
 	mkdir -p $(FLOW_BUILD)/logs
@@ -41,24 +27,32 @@ $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/cts.inputs
 	FLOW_STAGE=cts $(FLOW_OPENROAD) flow/stage_picture.tcl > $(FLOW_BUILD)/logs/cts_picture.log 2>&1
 
 # global and detailed route
+FLOW_INPUTS_groute = $(FLOW_BUILD)/cts.odb flow/groute.tcl $(FLOW_BACKEND_SHARED)
+
 $(FLOW_BUILD)/groute.inputs: $(FLOW_BUILD)/cts.odb FORCE
-	$(call flow_digest,$(FLOW_BUILD)/cts.odb flow/groute.tcl $(FLOW_BACKEND_SHARED))
+	$(flow_digest)
 
 $(FLOW_BUILD)/groute.odb: $(FLOW_BUILD)/groute.inputs
 	$(call flow_stage,flow/groute.tcl,groute)
 	FLOW_STAGE=groute $(FLOW_OPENROAD) flow/stage_picture.tcl > $(FLOW_BUILD)/logs/groute_picture.log 2>&1
 
-$(FLOW_BUILD)/route.inputs: $(FLOW_BUILD)/groute.odb FORCE
-	$(call flow_digest,$(FLOW_BUILD)/groute.odb flow/route.tcl $(FLOW_BACKEND_SHARED))
+FLOW_INPUTS_route = $(FLOW_BUILD)/groute.odb flow/route.tcl $(FLOW_BACKEND_SHARED)
 
-# Detailed routing is the longest stage and runs on 12 threads.
+$(FLOW_BUILD)/route.inputs: $(FLOW_BUILD)/groute.odb FORCE
+	$(flow_digest)
+
+# Detailed routing is the longest stage and runs on 12 threads. One
+# detailed route takes up to 25 GB, so two must not run side by side on a
+# 47 GB machine.
 ROUTE_THREADS = 12
 $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/route.inputs
 	$(call flow_stage,flow/route.tcl,route,$(ROUTE_THREADS))
 
 # repair on the extracted wires, fill
+FLOW_INPUTS_finish = $(FLOW_BUILD)/route.odb flow/finish.tcl $(FLOW_BACKEND_SHARED)
+
 $(FLOW_BUILD)/finish.inputs: $(FLOW_BUILD)/route.odb FORCE
-	$(call flow_digest,$(FLOW_BUILD)/route.odb flow/finish.tcl $(FLOW_BACKEND_SHARED))
+	$(flow_digest)
 
 $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def &: $(FLOW_BUILD)/finish.inputs
 	$(call flow_stage,flow/finish.tcl,finish)
