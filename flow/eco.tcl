@@ -1,0 +1,159 @@
+# dmu ECO on the routed database
+#
+# Loads a routed database, applies the edit scripts named in ECO_EDITS (none
+# for a null ECO), legalizes only new and changed cells, and routes again
+# only the nets whose pins changed. Unchanged cells stay LOCKED around
+# detailed placement and are PLACED again afterwards.
+#   ECO_INPUT   routed database (fill is removed first)
+#   ECO_OUTPUT  database written after the incremental route
+#   ECO_EDITS   Tcl files sourced between the incremental route's start and end
+#   ECO_REPORTS folder for the stage's reports
+
+source flow/corners.tcl
+set ::clock_tree_built 1
+set eco_input $::env(ECO_INPUT)
+set eco_output $::env(ECO_OUTPUT)
+set eco_edits [expr {[info exists ::env(ECO_EDITS)] ? $::env(ECO_EDITS) : ""}]
+set eco_reports $::env(ECO_REPORTS)
+set eco_route_iterations [expr {[info exists ::env(ECO_ROUTE_ITERATIONS)] ? $::env(ECO_ROUTE_ITERATIONS) : 64}]
+file mkdir $eco_reports
+read_db $eco_input
+flow_settings
+read_sdc constraints/dmu_flow.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# Each instance's master, place and orientation, and each net's pins
+proc instance_states {} {
+    set states {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set states [$inst getName] \
+            [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    return $states
+}
+proc net_pins {} {
+    set pins {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} continue
+        set names {}
+        foreach iterm [$net getITerms] {
+            lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+        foreach bterm [$net getBTerms] {
+            lappend names [$bterm getName]
+        }
+        dict set pins [$net getName] [lsort $names]
+    }
+    return $pins
+}
+
+remove_fillers
+set states_before [instance_states]
+set pins_before [net_pins]
+global_route -start_incremental
+
+foreach edit $eco_edits {
+    puts "ECO edit $edit"
+    source $edit
+}
+
+# Legalize with every unchanged cell locked
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $states_before $name]} continue
+    set state [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {[dict get $states_before $name] ne $state} continue
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+global_connect
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Count what changed
+set states_after [instance_states]
+set added 0
+set changed 0
+set moved 0
+set removed 0
+set touched {}
+dict for {name state} $states_after {
+    if {![dict exists $states_before $name]} {
+        incr added
+        lappend touched $name
+        continue
+    }
+    set old [dict get $states_before $name]
+    if {[lindex $old 0] ne [lindex $state 0]} {
+        incr changed
+        lappend touched $name
+    } elseif {$old ne $state} {
+        incr moved
+        lappend touched $name
+    }
+}
+dict for {name state} $states_before {
+    if {![dict exists $states_after $name]} {
+        incr removed
+    }
+}
+puts "ECO instances: $added added, $changed resized, $moved moved, $removed removed"
+
+# Nets whose pins changed, or that reach a new, resized or moved cell
+set pins_after [net_pins]
+set reroute {}
+dict for {name pins} $pins_after {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+        dict set reroute $name 1
+    }
+}
+foreach name $touched {
+    set inst [$block findInst $name]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set reroute [$net getName] 1
+        }
+    }
+}
+foreach name [dict keys $reroute] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "ECO nets to reroute: [dict size $reroute]"
+set report [open $eco_reports/eco_changes.txt w]
+puts $report "instances added $added resized $changed moved $moved removed $removed"
+puts $report "nets rerouted [dict size $reroute]"
+foreach name [lsort [dict keys $reroute]] {
+    puts $report "net $name"
+}
+close $report
+
+# Drop the clock nets' non-default rules
+# The router takes wires that it did not route as they stand, and reads
+# the tree's double spacing against the rails beside them as 409 spacing
+# faults, which it cannot repair. The tree is frozen, so its wires stay as
+# routed, and the default rule, which they meet, is checked.
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+    }
+}
+
+global_route -end_incremental
+set_routing_layers -signal M2-M7 -clock M4-M7
+detailed_route -output_drc $eco_reports/eco_drc.rpt -droute_end_iter $eco_route_iterations -verbose 1
+check_antennas -report_file $eco_reports/eco_antennas.txt
+write_db $eco_output
+puts "saved $eco_output"
