@@ -11,6 +11,7 @@ include flow/flow.mk
 include flow/backend.mk
 include tb/netlist.mk
 include flow/handoff.mk
+include eco/eco.mk
 
 # protocol models (rumur), outside CI
 model:

@@ -607,3 +607,128 @@ visible in one block's ports, and the board must keep them.
   between them at every corner. The constraints add this to the setup
   and hold uncertainty of every path between the two clocks.
 * A design cycle holds at most 63 writes of one chip.
+
+Overrun flag (revision ``dmu_overrun``)
+---------------------------------------
+
+The revision ``dmu_overrun`` adds one sticky error bit, ``ERROR.overrun``.
+It is set when the board starts a design cycle before the unit has
+raised ``commit_done`` for the commit that is open. The ``cycle_start``
+itself is handled exactly as in the base. Every other part of this
+document holds for the revision unchanged, and ``ID`` still reads
+0x444D0110.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Register
+     - Bit
+     - Access
+     - Clock
+     - Reset
+   * - 0x108
+     - ``ERROR``
+     - [6] overrun
+     - RW1C
+     - clk
+     - 0, by ``rst_n`` only
+
+The bit uses the free bit 6 of ``ERROR`` and behaves like the other bits
+of that register. ``IRQ_STATUS[0]`` and ``err_irq`` include it, so an
+overrun raises ``err_irq`` within three ``aclk`` clocks, as every core
+error does. ``IRQ_ENABLE[0]`` enables it together with every other error
+source, and the bit has no enable or mask of its own.
+
+Setting the bit
+~~~~~~~~~~~~~~~
+
+A rising ``clk`` edge sets the bit when it samples ``cycle_start`` high
+while ``commit_done`` is low, and the core is out of reset. Here,
+``commit_done`` means the value driven before that edge. The bit reads
+as set from the next ``clk`` edge on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``cycle_start`` sampled
+     - Outcome
+   * - While a commit is open or waiting
+     - The bit is set.
+   * - On the edge that completes the open commit, on which
+       ``commit_done`` would rise
+     - The bit is set, because ``commit_done`` is still low when
+       ``cycle_start`` is sampled. The next commit opens on that edge, so
+       ``commit_done`` stays low.
+   * - In the first clock in which ``commit_done`` is high, or later
+     - The bit is not set.
+   * - Up to and including the second rising ``clk`` edge after ``rst_n``
+       rises
+     - The core is still in reset and ignores ``cycle_start``. The bit
+       stays clear.
+   * - On the third rising ``clk`` edge after ``rst_n`` rises, on which
+       ``commit_done`` rises
+     - The bit is set, as on any edge on which ``commit_done`` rises.
+   * - While waiting commits are full, so that ``ERROR.commit_overflow``
+       is set
+     - Both bits are set.
+
+With no bit set in ``SOURCE_MASK``, a commit completes on the edge after
+the edge that opens it. Two ``cycle_start`` pulses one clock apart
+therefore set the bit, and two pulses two clocks apart do not.
+
+Clearing the bit
+~~~~~~~~~~~~~~~~
+
+Writing 1 to bit 6 of ``ERROR`` clears the bit, and writing 0 leaves it
+unchanged. An overrun whose set falls in the same ``clk`` edge as a clear
+keeps the bit set, as for every ``ERROR`` bit, so a clear can never hide
+an overrun that software has not read.
+
+To place a clear against an overrun from the ports, let S be the
+``clk`` edge on which a read of ``ERROR`` samples the register. The read
+shows an overrun whose ``cycle_start`` was sampled on edge S-2 or earlier.
+A write of ``ERROR`` that starts on the same ``aclk`` edge as that read
+takes effect on edge S. It clears an overrun sampled on S-2 or earlier,
+and it leaves the bit set for an overrun sampled on S-1, whose set falls
+on S.
+
+Resets
+~~~~~~
+
+``rst_n`` clears the bit, like every core error bit, and ``err_irq`` then
+falls through its ``aclk`` register, with ``IRQ_ENABLE`` kept. While the
+core is in reset, an access to ``ERROR`` ends with SLVERR.
+
+``aresetn`` leaves the bit unchanged, and a ``cycle_start`` during an AXI
+reset still sets it. ``err_irq`` is low during the AXI reset. Because
+``aresetn`` clears ``IRQ_ENABLE``, ``err_irq`` stays low afterwards until
+you set ``IRQ_ENABLE`` again. It then rises within two ``aclk`` clocks of
+the write response.
+
+Implementation
+~~~~~~~~~~~~~~
+
+The revision adds two ``clk`` registers to ``dmu_counters``. They sit
+beside the other sticky error bits and need no new clock, gate or
+synchronizer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Clock
+     - Function
+   * - ``err_overrun_q``
+     - clk
+     - Holds ``cycle_start`` AND NOT ``commit_done``, like the other
+       error event registers.
+   * - ``error_q[6]``
+     - clk
+     - The sticky bit, set over clear.
+
+The bit joins the OR of the ``ERROR`` bits, which the ``aclk`` interrupt
+register of ``err_irq`` samples. This is the same single-cycle path
+between the two related clocks that the other core errors take. The bit
+could not be an ``aclk`` register, because ``aclk`` samples only every
+other ``clk`` edge and would miss a one-clock ``cycle_start``.

@@ -1,0 +1,77 @@
+# ECO revisions, built as patched copies of the base tree
+
+ECO_BUILD = build/eco
+ECO_THREADS = 4
+ECO_JOBS = 3
+
+# revisions and the tree that each one's patches apply to
+ECO_REVISIONS = dmu_overrun dmu_coalesce
+ECO_PARENT_dmu_overrun = base
+ECO_PARENT_dmu_coalesce = dmu_overrun
+
+# what the bench, sign-off and synthesis read from the base
+ECO_BASE_FILES = design.json doc/interface.rst flow/config.mk scripts/list_modules.py \
+  $(shell find rtl tb model tests/cases signoff constraints -type f -not -name '*.pyc')
+
+# Copy a revision tree without its own build products, which a copy
+# into an existing tree leaves in place.
+ECO_COPY = rsync -a --delete --exclude /.patched --exclude /build --include /flow/config.mk --exclude '/flow/*'
+
+.PHONY: $(foreach revision,$(ECO_REVISIONS),eco-tree-$(revision) eco-bench-$(revision) eco-synth-$(revision)) \
+  eco-faults-dmu_overrun
+
+# Copy the parent tree and apply the revision's patches in name order.
+# A hunk that does not apply exactly stops the build. The tree is built
+# beside the revision's folder and then synchronized into it, so that its
+# synthesis and sign-off results survive a rebuild of the sources.
+define eco_revision
+$(ECO_BUILD)/$(1)/.patched: $(if $(filter base,$(ECO_PARENT_$(1))),$(ECO_BASE_FILES),$(ECO_BUILD)/$(ECO_PARENT_$(1))/.patched) \
+  $(wildcard eco/$(1)/*.patch) eco/eco.mk
+	rm -rf $(ECO_BUILD)/$(1).new
+	mkdir -p $(ECO_BUILD)/$(1).new
+	$(if $(filter base,$(ECO_PARENT_$(1))),cp -a --parents $(ECO_BASE_FILES) $(ECO_BUILD)/$(1).new/,$(ECO_COPY) $(ECO_BUILD)/$(ECO_PARENT_$(1))/ $(ECO_BUILD)/$(1).new/)
+	for file in $(sort $(wildcard eco/$(1)/*.patch)); do \
+	  echo "applying $$$$file to $(ECO_BUILD)/$(1)"; \
+	  patch -d $(ECO_BUILD)/$(1).new -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -i $(CURDIR)/$$$$file || exit 1; \
+	done
+	mkdir -p $(ECO_BUILD)/$(1)
+	$(ECO_COPY) --checksum $(ECO_BUILD)/$(1).new/ $(ECO_BUILD)/$(1)/
+	rm -rf $(ECO_BUILD)/$(1).new
+	touch $$@
+
+eco-tree-$(1): $(ECO_BUILD)/$(1)/.patched
+
+# Sign-off runs from inside the copy, on its own design.json. The lock
+# check has no ../shared/lock there, so it reports N/A.
+eco-bench-$(1): $(ECO_BUILD)/$(1)/.patched
+	cd $(ECO_BUILD)/$(1) && signoff run signoff/dmu.toml --only lock,design,bench,mutants,coverage \
+	  -j $(ECO_JOBS) --out build/signoff-runs/bench
+
+# synthesis with the base's settings, on the copy's RTL
+eco-synth-$(1): $(ECO_BUILD)/$(1)/.patched
+	$(MAKE) -C $(ECO_BUILD)/$(1) -f $(CURDIR)/flow/flow.mk FLOW_BUILD=flow FLOW_THREADS=$(ECO_THREADS) synth
+	@echo "netlist: $(ECO_BUILD)/$(1)/flow/synth.v"
+endef
+
+$(foreach revision,$(ECO_REVISIONS),$(eval $(call eco_revision,$(revision))))
+
+# The overrun run must fail on the base RTL and on a clear that wins over
+# an overrun in the same clock. Each fault tree runs the bench alone.
+ECO_FAULTS = $(ECO_BUILD)/dmu_overrun-faults
+
+eco-faults-dmu_overrun: $(ECO_BUILD)/dmu_overrun/.patched
+	rm -rf $(ECO_FAULTS)
+	mkdir -p $(ECO_FAULTS)
+	$(ECO_COPY) $(ECO_BUILD)/dmu_overrun/ $(ECO_FAULTS)/base_rtl/
+	cp -a rtl/. $(ECO_FAULTS)/base_rtl/rtl/
+	$(ECO_COPY) $(ECO_BUILD)/dmu_overrun/ $(ECO_FAULTS)/clear_wins/
+	patch -d $(ECO_FAULTS)/clear_wins -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch \
+	  -i tests/cases/overrun_clear_wins.diff
+	for fault in base_rtl clear_wins; do \
+	  echo "bench on fault $$fault"; \
+	  (cd $(ECO_FAULTS)/$$fault && signoff run signoff/dmu.toml --only bench --out build/bench) \
+	    > $(ECO_FAULTS)/$$fault.log 2>&1; \
+	  grep -E "^ +fail run/" $(ECO_FAULTS)/$$fault.log; \
+	  grep -q -E "^ +fail run/test=overrun:" $(ECO_FAULTS)/$$fault.log || exit 1; \
+	done
+	@echo "the overrun run failed on the base RTL and on the clear-wins fault"
