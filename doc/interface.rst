@@ -732,3 +732,103 @@ register of ``err_irq`` samples. This is the same single-cycle path
 between the two related clocks that the other core errors take. The bit
 could not be an ``aclk`` register, because ``aclk`` samples only every
 other ``clk`` edge and would miss a one-clock ``cycle_start``.
+
+Coalescing (revision ``dmu_coalesce``)
+--------------------------------------
+
+The revision ``dmu_coalesce`` is the revision ``dmu_overrun`` with
+coalescing in the apply window. Within an apply group, a later record to
+the address of an earlier record replaces it, so the group no longer
+ends at that bank. Every other part of this document, the overrun flag
+included, holds for the revision unchanged, and ``ID`` still reads
+0x444D0110.
+
+Apply groups
+~~~~~~~~~~~~
+
+During a commit the block writes the records to the banks in apply
+groups of up to four records, taken in the global order. A group holds
+the oldest waiting records and ends before the first record that goes to
+the bank of an earlier record of the group at another row. A record to
+the address of an earlier record of the group joins the group. In the
+base a group ends at every repeated bank, the same address included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case within one group
+     - Outcome
+   * - Two or more records to one address, next to each other or apart
+     - The last of them in the global order is written. Each earlier one
+       is replaced and never reaches its bank.
+   * - A replaced record
+     - It keeps its position. It counts towards the four records of its
+       group and towards the apply rate, and the records behind it keep
+       their order.
+   * - A record to the bank of an earlier record at another row
+     - The group ends before it, as in the base, and it starts the next
+       group.
+   * - The word that is written
+     - It takes the last record's data, with both parity bits generated
+       from that data by the bank, as for every write. Records carry no
+       parity, so a replaced record can neither cause nor hide a parity
+       error.
+
+Records in different groups are never coalesced. A record to an address
+that the previous group wrote is applied in its own group, after the
+earlier write.
+
+Which records share a group depends on when they reach the window, so it
+can differ between chips and between runs. You can see it at the ports
+only in the duration of a commit. Reads are held while a commit is open,
+and after the commit every word holds the data of the last record to its
+address in the global order, exactly as in the base (see Records and
+global order).
+
+Apply rate
+~~~~~~~~~~
+
+When at least four records wait in the window and no read is held, the
+window issues one group in every clock. The group holds four records
+unless one of them goes to the bank of an earlier one at another row.
+
+Take a commit whose records are all in the receive queues before the
+edge that samples ``cycle_start``, with no read held. Split its records,
+in the global order, into groups that each start at the first record not
+yet taken and hold as many records as the rule above allows, and let N
+be the number of groups. ``commit_done`` then rises between N and N + 5
+clocks after the edge that samples ``cycle_start``. Records that arrive
+later, or reads that are held, can only split the records into more
+groups.
+
+Counters, log and errors
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The write log, the transmit link and the receive links see every record,
+as in the base. ``RECORDS`` counts every write record that a commit
+takes, replaced records included, so it reads the same as in the base
+and on every chip. No register counts or shows replaced records, and
+coalescing sets no ``ERROR`` bit.
+
+Implementation
+~~~~~~~~~~~~~~
+
+The revision changes ``dmu_apply`` alone and adds no register, clock
+gate or clock. A row compare stands beside each of the six bank compares
+of positions 0 to 3, so the one-cycle loop of the apply window gains one
+gate level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Clock
+     - Change
+   * - ``valid_q``, ``entry_q``
+     - clk, and its window gate
+     - Shift by the group count, which now includes records to an address
+       that the group already holds.
+   * - ``lane_bank``
+     - clk
+     - A replaced record's lane selects no bank. ``lane_valid`` stays set
+       for it, so that ``RECORDS`` counts it.

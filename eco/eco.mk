@@ -75,3 +75,26 @@ eco-faults-dmu_overrun: $(ECO_BUILD)/dmu_overrun/.patched
 	  grep -q -E "^ +fail run/test=overrun:" $(ECO_FAULTS)/$$fault.log || exit 1; \
 	done
 	@echo "the overrun run failed on the base RTL and on the clear-wins fault"
+
+# The coalescing cycles of the parity run must fail on the overrun RTL and
+# on a window that joins records on their bank alone.
+ECO_COALESCE_FAULTS = $(ECO_BUILD)/dmu_coalesce-faults
+
+.PHONY: eco-faults-dmu_coalesce
+
+eco-faults-dmu_coalesce: $(ECO_BUILD)/dmu_coalesce/.patched
+	rm -rf $(ECO_COALESCE_FAULTS)
+	mkdir -p $(ECO_COALESCE_FAULTS)
+	$(ECO_COPY) $(ECO_BUILD)/dmu_coalesce/ $(ECO_COALESCE_FAULTS)/overrun_rtl/
+	cp -a $(ECO_BUILD)/dmu_overrun/rtl/. $(ECO_COALESCE_FAULTS)/overrun_rtl/rtl/
+	$(ECO_COPY) $(ECO_BUILD)/dmu_coalesce/ $(ECO_COALESCE_FAULTS)/bank_only/
+	patch -d $(ECO_COALESCE_FAULTS)/bank_only -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch \
+	  -i tests/cases/coalesce_bank_only.diff
+	for fault in overrun_rtl bank_only; do \
+	  echo "bench on fault $$fault"; \
+	  (cd $(ECO_COALESCE_FAULTS)/$$fault && signoff run signoff/dmu.toml --only bench -j $(ECO_JOBS) \
+	    --out build/bench) > $(ECO_COALESCE_FAULTS)/$$fault.log 2>&1; \
+	  grep -E "^ +fail run/" $(ECO_COALESCE_FAULTS)/$$fault.log; \
+	  grep -q -E "^ +fail run/test=parity:" $(ECO_COALESCE_FAULTS)/$$fault.log || exit 1; \
+	done
+	@echo "the parity run failed on the overrun RTL and on the bank-only join"
