@@ -12,6 +12,7 @@ include flow/backend.mk
 include tb/netlist.mk
 include flow/handoff.mk
 include eco/eco.mk
+include eco/patch.mk
 
 # protocol models (rumur), outside CI
 model:
