@@ -4,6 +4,7 @@
 import argparse
 import gzip
 import os
+import random
 import re
 import subprocess
 import sys
@@ -185,6 +186,11 @@ def family(master):
     base = MASTER_SUFFIX.sub("", master)
     name = DRIVE.sub("", base)
     return "INV" if name == "CKINVDC" else name
+
+
+def register_family(master):
+    name = family(master)
+    return "DFFHQN" if name == "SDFH" else name
 
 
 def kind_of(masters, master):
@@ -403,9 +409,9 @@ class Netlist:
         use = self.masters[instance.master].pins[pin][1]
         return use == "CLOCK" or pin.lower() == "clk"
 
-    def evaluate(self, algebra):
-        """Value of every driven net, leaves first."""
-        values = {}
+    def evaluate(self, algebra, overrides=None):
+        """Value of every driven net, leaves first, with some nets' values given."""
+        values = dict(overrides or {})
         gate_values = {}
         for start in self.drivers:
             if start in values:
@@ -637,6 +643,20 @@ class Aig:
                 aiger.write(number(node - left) + number(left - right))
 
 
+def simulate(aig, width, seed):
+    """Random simulation of every AIG variable, one bit a pattern."""
+    generator = random.Random(seed)
+    mask = (1 << width) - 1
+    values = [0] * aig.variables
+    for key in sorted(aig.inputs):
+        values[aig.inputs[key] >> 1] = generator.getrandbits(width)
+    for literal, left, right in aig.ands:
+        first = values[left >> 1] ^ (mask if left & 1 else 0)
+        second = values[right >> 1] ^ (mask if right & 1 else 0)
+        values[literal >> 1] = first & second
+    return values, mask
+
+
 def read_aiger_outputs(path):
     with open(path, "rb") as aiger:
         header = aiger.readline().split()
@@ -795,6 +815,8 @@ class Patch:
         self.removed_nets = []
         self.removed_names = set()
         self.built = {}
+        self.forbidden = set()
+        self.substitutions = {}
         self.inverted = {}
         self.flops = {}
         prefix = f"eco_{self.revision_name}_"
@@ -838,7 +860,7 @@ class Patch:
         # by a buffer, so that new loads never hang on a repair or hold buffer.
         self.roots = {}
         for net, driver in database.drivers.items():
-            if driver[0] == "c" or net in self.clock_nets or net in self.spare_nets:
+            if driver[0] == "c" or net in self.clock_nets or net in self.spare_nets or net in self.substitutions:
                 continue
             if driver[0] == "i":
                 instance = database.instances[driver[1]]
@@ -986,13 +1008,13 @@ class Patch:
         literal = self.revision_classes[net]
         if literal in self.built:
             return self.built[literal]
-        candidates = self.roots.get(literal)
+        candidates = [net for net in self.roots.get(literal, []) if net not in self.forbidden]
         if literal == self.database_const[0] or literal == self.database_const[1]:
             result = self.tie(0 if literal == self.database_const[0] else 1)
         elif candidates:
             result = candidates[0]
-        elif self.const_is_literal and literal ^ 1 in self.roots:
-            result = self.invert(self.roots[literal ^ 1][0])
+        elif self.const_is_literal and [net for net in self.roots.get(literal ^ 1, []) if net not in self.forbidden]:
+            result = self.invert([net for net in self.roots[literal ^ 1] if net not in self.forbidden][0])
         else:
             result = self.copy(net)
         self.built[literal] = result
@@ -1112,9 +1134,13 @@ class Patch:
                  f"{len(self.new_registers)} new registers, {len(self.gone_registers)} registers gone")
 
         # Synthesis may keep another name for a register, for example one of two
-        # that it merged. Pair such registers by clock and inputs, assume the
-        # rename, and keep it only where the next states then prove equal.
-        self.renames = self.pair_renames()
+        # that it merged, and the database keeps the name of its own synthesis.
+        # Pair such registers by clock and inputs, assume the rename, and keep
+        # it only where the next states then prove equal.
+        unmatched_revision = [name for name in sorted(revision.registers) if name not in database.registers]
+        unmatched_database = [name for name, instance in sorted(database.registers.items())
+                              if name not in revision.registers and not instance.name.startswith("spare_")]
+        self.renames = self.pair_renames(unmatched_revision, unmatched_database)
         functions = None if arguments.structural else read_liberty(arguments.liberty)
         while True:
             self.classify(arguments, structure, functions)
@@ -1127,23 +1153,14 @@ class Patch:
         for new, old in sorted(self.renames.items()):
             progress(f"register {new} is database register {old}, renamed in synthesis")
         self.new_registers = [name for name in self.new_registers if name not in self.renames]
-        self.gone_registers = [name for name in self.gone_registers if name not in self.renames.values()]
+        self.gone_registers = [name for name in unmatched_database if name not in self.renames.values()]
 
+        changed = self.changed_points(candidates, revision_points)
+        if changed and not arguments.structural:
+            changed = self.rectify(arguments, structure, functions, changed, candidates, revision_points)
         for net in revision.drivers:
             self.revision_classes.setdefault(net, None)
         self.index_database(self.database_classes)
-
-        changed = []
-        for point in sorted(candidates):
-            net = revision_points[point]
-            site = self.database_site(point)
-            if site is None:
-                changed.append((point, net, None))
-                continue
-            current = self.site_net(site)
-            if current is not None and self.database_classes.get(current) == self.revision_classes.get(net):
-                continue
-            changed.append((point, net, site))
         self.clock_changes = []
         for stripped, instance in sorted(revision.registers.items()):
             old = base.registers.get(stripped)
@@ -1157,7 +1174,190 @@ class Patch:
                  f"{len(self.clock_changes)} registers change clock")
         return changed
 
-    def classify(self, arguments, structure, functions):
+    def changed_points(self, points, revision_points):
+        changed = []
+        for point in sorted(points):
+            net = revision_points[point]
+            site = self.database_site(point)
+            if site is None:
+                changed.append((point, net, None))
+                continue
+            current = self.site_net(site)
+            if current is not None and self.database_classes.get(current) == self.revision_classes.get(net):
+                continue
+            changed.append((point, net, site))
+        return changed
+
+    # Where one changed signal feeds many points (the shift of a window by a
+    # new count, say), copying each point's cone copies every gate after it.
+    # Replace the first database nets whose function has gone instead, each
+    # by the revision net that agrees with it on nearly every simulated
+    # pattern, and keep the replacements only if every point then proves
+    # equal or the number of changed points falls.
+    def rectify(self, arguments, structure, functions, changed, candidates, revision_points):
+        site_nets = {}
+        for point in revision_points:
+            try:
+                site = self.database_site(point)
+            except PatchError:
+                continue
+            if site is not None:
+                site_nets.setdefault(self.site_net(site), []).append(point)
+        for round_number in range(1, 9):
+            pairs = self.substitution_candidates(changed)
+            pairs = {net: source for net, source in pairs.items() if net not in self.substitutions}
+            if not pairs:
+                break
+            trial = dict(self.substitutions)
+            trial.update(pairs)
+            kept = (self.database_classes, self.revision_classes, self.database_literals, self.revision_literals,
+                    self.aig)
+            # Points outside the candidates and the replaced nets' fan-out keep
+            # their proof; scan outputs, for one, differ from the netlist.
+            affected = set(candidates)
+            for net in self.fanout_nets(trial):
+                affected.update(site_nets.get(net, []))
+            self.classify(arguments, structure, functions, trial)
+            trial_changed = self.changed_points(affected, revision_points)
+            progress(f"rectification round {round_number}: {len(pairs)} nets replaced, "
+                     f"{len(changed)} changed points before, {len(trial_changed)} after")
+            # Each replacement costs at least a cell, as each copied point does.
+            if len(changed) - len(trial_changed) < len(pairs):
+                (self.database_classes, self.revision_classes, self.database_literals, self.revision_literals,
+                 self.aig) = kept
+                break
+            self.substitutions = trial
+            changed = trial_changed
+        return changed
+
+    def cone_nets(self, netlist, nets):
+        """Nets in the fan-in of the given nets, up to registers, ports and macros."""
+        seen = set()
+        stack = [net for net in nets if net is not None]
+        while stack:
+            net = stack.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            driver = netlist.drivers.get(net)
+            if driver is None or driver[0] != "i":
+                continue
+            instance = netlist.instances[driver[1]]
+            if instance.kind in ("logic", "buffer", "inverter"):
+                master = netlist.masters[instance.master]
+                stack.extend(instance.pins[pin] for pin in master.inputs() if pin in instance.pins)
+        return seen
+
+    def substitution_candidates(self, changed):
+        database, revision = self.database, self.revision
+        database_region = self.cone_nets(database, [self.site_net(site) for _, _, site in changed if site])
+        revision_region = self.cone_nets(revision, [net for _, net, _ in changed])
+        revision_classes = set(self.revision_classes.values())
+        database_classes = set(self.database_classes.values())
+        gone = set()
+        for net in database_region:
+            driver = database.drivers.get(net)
+            if driver is None or driver[0] != "i" or net in self.substitutions:
+                continue
+            instance = database.instances[driver[1]]
+            if instance.kind in ("logic", "inverter") and self.database_classes.get(net) not in revision_classes:
+                gone.add(net)
+        fresh = sorted(net for net in revision_region
+                       if self.revision_classes.get(net) is not None
+                       and self.revision_classes[net] not in database_classes
+                       and revision.drivers.get(net, ("c",))[0] == "i")
+        if not gone or not fresh:
+            return {}
+
+        # Index the revision's signatures by 64-bit bands, so that a pair that
+        # differs in a few patterns shares most bands.
+        width = 4096
+        band = 64
+        limit = width // 100
+        values, mask = simulate(self.aig, width, seed=1)
+
+        def signature(literal):
+            value = values[literal >> 1]
+            return value ^ mask if literal & 1 else value
+
+        # A nearly constant net agrees with every other one, so it takes no partner.
+        def telling(value):
+            return limit < value.bit_count() < width - limit
+
+        bands = {}
+        fresh_signatures = {}
+        for net in fresh:
+            value = signature(self.revision_literals[net])
+            if not telling(value):
+                continue
+            fresh_signatures[net] = value
+            for index in range(0, width, band):
+                bands.setdefault((index, (value >> index) & ((1 << band) - 1)), []).append(net)
+        partner = {}
+        for net in sorted(gone):
+            value = signature(self.database_literals[net])
+            if not telling(value):
+                continue
+            counts = {}
+            for index in range(0, width, band):
+                for source in bands.get((index, (value >> index) & ((1 << band) - 1)), []):
+                    counts[source] = counts.get(source, 0) + 1
+            best = None
+            for source, shared in counts.items():
+                if shared * band < width - limit * band:
+                    continue
+                gap = (value ^ fresh_signatures[source]).bit_count()
+                if gap <= limit and (best is None or (gap, source) < best):
+                    best = (gap, source)
+            if best is not None:
+                partner[net] = best[1]
+
+        # Replace the lowest partnered net on each path through the gone
+        # functions; a gone net without a partner passes the search upwards.
+        below = {}
+        chosen = {}
+
+        def visit(net):
+            stack = [net]
+            while stack:
+                current = stack[-1]
+                if current in below:
+                    stack.pop()
+                    continue
+                inputs = self.gone_inputs(current, gone)
+                pending = [item for item in inputs if item not in below]
+                if pending:
+                    stack.extend(pending)
+                    continue
+                reached = any(below[item] for item in inputs)
+                if current in partner and not reached:
+                    chosen[current] = partner[current]
+                    reached = True
+                below[current] = reached
+                stack.pop()
+
+        for net in sorted(gone):
+            visit(net)
+        return chosen
+
+    def gone_inputs(self, net, gone):
+        """The gone nets that feed a net's driver, through buffers."""
+        instance = self.database.instances[self.database.drivers[net][1]]
+        master = self.database.masters[instance.master]
+        found = []
+        for pin in master.inputs():
+            source = instance.pins.get(pin)
+            while source is not None and source not in gone:
+                driver = self.database.drivers.get(source)
+                if driver is None or driver[0] != "i" or self.database.instances[driver[1]].kind != "buffer":
+                    source = None
+                    break
+                source = self.database.instances[driver[1]].pins.get("A")
+            if source is not None:
+                found.append(source)
+        return found
+
+    def classify(self, arguments, structure, functions, substitutions=None):
         """Equivalence classes of the database's and the revision's nets."""
         revision = Renamed(structure if arguments.structural else None, self.renames)
         if arguments.structural:
@@ -1172,8 +1372,12 @@ class Patch:
         progress("comparing cones by function (ABC SAT sweeping)")
         aig = Aig(functions)
         revision.algebra = aig
-        database_values = self.database.evaluate(aig)
         revision_values = self.revision.evaluate(revision)
+        overrides = {net: revision_values[source] for net, source in (substitutions or {}).items()}
+        database_values = self.database.evaluate(aig, overrides)
+        self.aig = aig
+        self.database_literals = database_values
+        self.revision_literals = revision_values
         names = sorted(database_values) + sorted(revision_values)
         literals = [database_values[name] for name in sorted(database_values)] + \
                    [revision_values[name] for name in sorted(revision_values)]
@@ -1192,7 +1396,7 @@ class Patch:
         seen = set()
         stack = [net for pin, net in register.pins.items()
                  if netlist.masters[register.master].direction(pin) == "INPUT"
-                 and not netlist.is_clock_pin(register, pin)]
+                 and not netlist.is_clock_pin(register, pin) and pin not in SCAN_PINS]
         while stack:
             net = stack.pop()
             if net in seen:
@@ -1215,20 +1419,20 @@ class Patch:
                 stack.extend(instance.pins[pin] for pin in master.inputs() if pin in instance.pins)
         return leaves
 
-    def pair_renames(self):
-        base, revision = self.base, self.revision
+    def pair_renames(self, revision_names, database_names):
+        database, revision = self.database, self.revision
         pairs = {}
-        for new in self.new_registers:
+        for new in revision_names:
             register = revision.registers[new]
-            for old in self.gone_registers:
+            for old in database_names:
                 if old in pairs.values():
                     continue
-                before = base.registers[old]
-                if family(before.master) != family(register.master):
+                before = database.registers[old]
+                if register_family(before.master) != register_family(register.master):
                     continue
-                if base.clock_identity(before.pins.get("CLK")) != revision.clock_identity(register.pins.get("CLK")):
+                if database.clock_identity(before.pins.get("CLK")) != revision.clock_identity(register.pins.get("CLK")):
                     continue
-                if self.support(base, before, {}) != self.support(revision, register, {new: old}):
+                if self.support(database, before, {}) != self.support(revision, register, {new: old}):
                     continue
                 pairs[new] = old
                 break
@@ -1263,6 +1467,15 @@ class Patch:
         return ("i", instance.name, point[2])
 
     def make(self, changed):
+        # The replacement sources must not read anything downstream of the
+        # nets that they replace, or the patch would close a loop.
+        self.forbidden = self.fanout_nets(self.substitutions)
+        for net, source in sorted(self.substitutions.items()):
+            target = self.build(source)
+            for load in sorted(self.database.loads.get(net, [])):
+                self.sites.append((load, target))
+            self.points.append(("net", net))
+        self.forbidden = set()
         for point, net, site in changed:
             target = self.build(net) if net is not None else None
             if site is None:
@@ -1281,6 +1494,32 @@ class Patch:
             place = self.layout.centre(instance.odb)
             self.sites.append((("i", instance.name, "CLK"), self.nearest_leaf(identity, place)))
             self.points.append(("clock", stripped))
+        self.unique_sites()
+
+    def unique_sites(self):
+        """One target for each site, the last one given."""
+        targets = {}
+        for site, net in self.sites:
+            targets[site] = net
+        self.sites = list(targets.items())
+
+    def fanout_nets(self, nets):
+        database = self.database
+        seen = set()
+        stack = list(nets)
+        while stack:
+            net = stack.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            for load in database.loads.get(net, []):
+                if load[0] != "i":
+                    continue
+                instance = database.instances[load[1]]
+                if instance.kind in ("logic", "buffer", "inverter"):
+                    master = database.masters[instance.master]
+                    stack.extend(instance.pins[pin] for pin in master.outputs() if pin in instance.pins)
+        return seen
 
     def nearest_leaf(self, identity, place):
         leaves = self.leaves.get(identity)
@@ -1292,7 +1531,6 @@ class Patch:
 
     def place(self):
         database = self.database
-        fixed = {}
         loads = {}
         for cell in self.cells:
             for pin, net in cell.pins.items():
@@ -1450,9 +1688,11 @@ class Patch:
             spare = database.instances[name]
             for pin in pins:
                 drop(spare.pins[pin], ("i", name, pin))
+        self.connections = {}
         for site, net in self.sites:
             drop(self.site_net(site), site)
             add(net, site)
+            self.connections[site] = net
         for cell in self.cells:
             for pin, net in cell.pins.items():
                 if self.masters[cell.master].direction(pin) == "INPUT":
@@ -1503,6 +1743,8 @@ class Patch:
             self.points.append(("gone", stripped))
 
         sweep_dead()
+        while self.prune(drop):
+            sweep_dead()
 
         # Nets left with no pins at all go too.
         removed = set(self.removed)
@@ -1525,8 +1767,31 @@ class Patch:
         self.removed.append(instance.name)
         self.removed_names.add(instance.name)
         for pin in self.masters[instance.master].inputs():
-            if pin in instance.pins:
-                drop(instance.pins[pin], ("i", instance.name, pin))
+            site = ("i", instance.name, pin)
+            net = self.connections.get(site, instance.pins.get(pin))
+            drop(net, site)
+
+    def prune(self, drop):
+        """Drop new gates that feed only cells the sweep removed."""
+        self.sites = [(site, net) for site, net in self.sites
+                      if not (site[0] == "i" and site[1] in self.removed_names)]
+        used = {net for _, net in self.sites if isinstance(net, NewNet)}
+        for cell in self.cells:
+            for pin, net in cell.pins.items():
+                if isinstance(net, NewNet) and self.masters[cell.master].direction(pin) == "INPUT":
+                    used.add(net)
+        dead = [cell for cell in self.cells if cell.register is None and not any(
+            net in used for pin, net in cell.pins.items() if self.masters[cell.master].direction(pin) == "OUTPUT")]
+        for cell in dead:
+            self.cells.remove(cell)
+            for pin, net in cell.pins.items():
+                if self.masters[cell.master].direction(pin) == "OUTPUT":
+                    self.nets.remove(net)
+                else:
+                    drop(net, ("new", cell.name, pin))
+            if cell.spare is not None:
+                self.frees = [entry for entry in self.frees if entry[0] != cell.spare]
+        return bool(dead)
 
     # output
 
@@ -1718,6 +1983,8 @@ def describe(point):
         return f"register {point[1]} clock"
     if point[0] == "new":
         return f"register {point[1]} new"
+    if point[0] == "net":
+        return f"net {point[1]} replaced"
     if point[0] == "gone":
         return f"register {point[1]} removed"
     return f"{point[0]} {point[1]} {point[2]}"
