@@ -32,8 +32,8 @@ early: $(FLOW_BUILD)/global_place.odb
 ci: bench flow-ci early
 
 # Whole sign-off on the routed database and its GDS, then the project's own
-# checks: floorplan, pins and chains, SLVT share and the netlist
-# simulations. Every part runs, and the target fails if any part failed.
+# checks: floorplan, pins and chains, SLVT share, clock skew, the apply loop
+# and the netlist simulations. Every part runs, and the target fails if any part failed.
 # Give SIGNOFF_FLAGS=--record to renew runs/signoff.csv.
 SIGNOFF_FLAGS =
 signoff: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds
@@ -41,13 +41,15 @@ signoff: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds
 	signoff run signoff/dmu.toml -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/signoff || failed="$$failed signoff"; \
 	python3 scripts/check_floorplan.py $(FLOW_BUILD)/final.odb || failed="$$failed floorplan"; \
 	python3 scripts/check_vt_share.py $(FLOW_BUILD)/final.def || failed="$$failed vt_share"; \
+	$(MAKE) --no-print-directory skew || failed="$$failed skew"; \
+	$(MAKE) --no-print-directory apply-loop || failed="$$failed apply_loop"; \
 	$(MAKE) --no-print-directory scan-shift || failed="$$failed scan_shift"; \
 	$(MAKE) --no-print-directory four-state || failed="$$failed four_state"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; \
 	echo "signoff command and own checks finished; see the verdict above"
 
 # The project's own checks on faulty inputs, each of which must fail
-check-faults: check-floorplan-faults netlist-sim-faults handoff-faults apply-loop-faults
+check-faults: check-floorplan-faults netlist-sim-faults handoff-faults apply-loop-faults skew-faults
 	! python3 scripts/check_vt_share.py tests/cases/vt_share_fault.def
 
 # Apply window's one-cycle loop on a routed database at the slow corner
@@ -75,6 +77,34 @@ apply-loop-faults:
 	  status=$$?; grep "^FAIL" $(APPLY_LOOP_FAULTS)/one_net.log; \
 	  [ $$status -ne 0 ] && grep -q "^FAIL  net driven by .* has no parasitics" $(APPLY_LOOP_FAULTS)/one_net.log
 	@echo "apply loop check failed on both faulty inputs"
+
+# Clock insertion delay and skew, one session for each corner. Each gated
+# branch must stay within half a trim step of the free registers' mean, and
+# the clocks' means within the budget that the plan derives.
+SKEW_DB = $(FLOW_BUILD)/final.odb
+SKEW_SPEF = $(FLOW_BUILD)/final.spef
+SKEW_OUT = build/skew
+SKEW_BUDGET = SKEW_BRANCH_LIMIT_SS=13 SKEW_BRANCH_LIMIT_FF=8 SKEW_OFFSET_LIMIT=15
+skew_run = $(SKEW_BUDGET) SKEW_DB=$(1) SKEW_SPEF=$(2) SKEW_CORNER=$(3) $(4) \
+  QT_QPA_PLATFORM=offscreen openroad -no_init -threads 1 -exit scripts/report_clock_skew.tcl
+
+skew:
+	@mkdir -p $(SKEW_OUT)
+	@failed=0; \
+	for corner in slow fast; do \
+	  $(call skew_run,$(SKEW_DB),$(SKEW_SPEF),$$corner) > $(SKEW_OUT)/$$corner.log 2>&1 || failed=1; \
+	  grep -E "^(SS|FF|ok|FAIL)" $(SKEW_OUT)/$$corner.log; \
+	done; \
+	[ $$failed -eq 0 ]
+
+# The skew check must fail with three buffers ahead of one clock gate.
+skew-faults:
+	@mkdir -p $(SKEW_OUT)
+	$(call skew_run,$(SKEW_DB),$(SKEW_SPEF),slow,SKEW_EDITS=tests/cases/skew_late_gate.tcl) \
+	  > $(SKEW_OUT)/late_gate.log 2>&1; \
+	  status=$$?; grep "^FAIL" $(SKEW_OUT)/late_gate.log; \
+	  [ $$status -ne 0 ] && grep -q "^FAIL  branch u_counters.u_answer_gate.u_icg is +" $(SKEW_OUT)/late_gate.log
+	@echo "skew check caught the late clock gate"
 
 clean:
 	rm -rf build/*

@@ -49,8 +49,11 @@ set_port_budget rst_n clk [expr {0.3 * $clk_period}]
 set_port_budget aresetn aclk [expr {0.3 * $aclk_period}]
 
 # rst_n and aresetn are asynchronous and enter the registers through the
-# reset synchronizers (or the test_mode bypass), so bound them to one clk
-# period at the registers and drop their hold check. Their paths to the
-# ready outputs keep the port budgets.
-set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n aresetn}] -to [all_registers]
+# reset synchronizers (or the test_mode bypass), so bound each to one
+# period of its own clock at the registers and drop their hold check.
+# Their paths to the ready outputs keep the port budgets. Bound to one clk
+# period, aresetn's 566 ps budget and the aclk tree's latency left its
+# synchronizer no time once the tree was balanced to clk.
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n] -to [all_registers]
+set_max_delay $aclk_period -ignore_clock_latency -from [get_ports aresetn] -to [all_registers]
 set_false_path -hold -from [get_ports {rst_n aresetn}] -to [all_registers]

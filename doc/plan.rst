@@ -258,6 +258,44 @@ same time to their read paths. The ``aclk`` tree is balanced to the
 clocks. Registers on port paths stay within the port skew limit of the
 sign-off rules (5% of the period or 30 ps from the mean arrival).
 
+The tree builder puts the 65 clock gates of ``clk`` on a tree of their
+own and balances it against the register tree by its mean alone, which
+left gated branches up to 54 ps early and 21 ps late at SS. After the
+tree is built, each gate is trimmed to the free registers' mean at SS: a
+late gate moves up one level of its tree, and an early one gets BUFx4
+cells ahead of its clock pin (about 26 ps each at SS), in two passes.
+
+Skew budget
+~~~~~~~~~~~
+
+The skew budget follows from the hold and setup budgets.
+
+* Hold. A scan link or short data path starts with at least the flop's
+  clock-to-output, 28 ps at FF less the 5% early derate, and the
+  capturing flop needs its hold time (-4 ps) and the 8 ps of hold
+  uncertainty. Two linked registers may therefore differ by about 20 ps
+  at FF before the link needs a hold buffer. The tree's own spread is
+  larger, and hold repair mends those links, so the budget does not bound
+  the whole tree. It keeps the clock gates from adding to that spread.
+* Setup. The apply window's one-cycle loop runs from free registers to
+  the window's gated registers. Its 182 ps of slack at placement, with
+  ideal clocks, must keep the 150 ps reserved for the coalescing change,
+  which leaves 32 ps between the window's branch and the free registers
+  at SS.
+* Between the clocks. The crossing paths carry 28 ps of hold
+  uncertainty, and the shortest of them (a register output through one
+  gate) takes about 50 ps at FF, which leaves about 20 ps for the offset
+  between the two trees and for derates.
+
+So each gated branch's mean arrival must lie within 13 ps of the free
+registers' mean at SS and within 8 ps at FF (half of one trim buffer at
+each corner, and under half of the loop's 32 ps), and the mean arrivals
+of ``aclk`` and ``clk`` within 15 ps of each other at both corners. The
+SRAM clock pins are clocked early on purpose and are reported apart.
+``make skew`` reports insertion delay and skew over every register and
+SRAM clock pin of each clock, at SS and FF with the extracted wires, and
+fails when a figure is outside this budget.
+
 Test
 ----
 

@@ -4,16 +4,17 @@ FLOW_BACKEND_SHARED = flow/common.tcl flow/corners.tcl $(FLOW_SDC)
 FLOW_KLAYOUT_TECH = $(FLOW_BUILD)/klayout.lyt
 FLOW_PLATFORM = $(FLOW_HOME)/platforms/asap7
 
-.PHONY: cts groute route finish gds
+.PHONY: cts groute route eco finish gds
 
 cts: $(FLOW_BUILD)/cts.odb
 groute: $(FLOW_BUILD)/groute.odb
 route: $(FLOW_BUILD)/route.odb
+eco: $(FLOW_BUILD)/eco.odb
 finish: $(FLOW_BUILD)/final.odb
 gds: $(FLOW_BUILD)/final.gds
 
 # Each stage reruns when its inputs' contents change, as in flow.mk.
-FLOW_STAGES += cts groute route finish
+FLOW_STAGES += cts groute route eco finish
 
 # clock tree
 FLOW_INPUTS_cts = $(FLOW_BUILD)/place.odb flow/cts.tcl $(FLOW_BACKEND_SHARED)
@@ -49,9 +50,20 @@ $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/route.inputs
 	$(call flow_stage,flow/route.tcl,route,$(ROUTE_THREADS))
 
 # repair on the extracted wires, fill
-FLOW_INPUTS_finish = $(FLOW_BUILD)/route.odb flow/finish.tcl $(FLOW_BACKEND_SHARED)
+# Repair the last violations on the routed database, as an ECO: unchanged
+# cells stay in place and only the nets of new and changed cells are routed
+# again.
+FLOW_INPUTS_eco = $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/route.spef flow/eco.tcl flow/eco_repair.tcl $(FLOW_BACKEND_SHARED)
 
-$(FLOW_BUILD)/finish.inputs: $(FLOW_BUILD)/route.odb FORCE
+$(FLOW_BUILD)/eco.inputs: $(FLOW_BUILD)/route.odb FORCE
+	$(flow_digest)
+
+$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco.inputs
+	$(call flow_stage,flow/eco.tcl,eco,$(ROUTE_THREADS))
+
+FLOW_INPUTS_finish = $(FLOW_BUILD)/eco.odb flow/finish.tcl $(FLOW_BACKEND_SHARED)
+
+$(FLOW_BUILD)/finish.inputs: $(FLOW_BUILD)/eco.odb FORCE
 	$(flow_digest)
 
 $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def &: $(FLOW_BUILD)/finish.inputs
@@ -62,16 +74,26 @@ $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def &: $(FLOW_BUILD)/finish.inputs
 # with paths from anywhere else, the GDS would lose its vias with only a
 # warning.
 $(FLOW_KLAYOUT_TECH): $(FLOW_PLATFORM)/KLayout/asap7.lyt
-	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
-	  --reference-dir $(FLOW_BUILD) \
+	$(call flow_klayout_tech,$(FLOW_BUILD))
+
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.def $(FLOW_KLAYOUT_TECH)
+	$(call flow_gds,$(FLOW_BUILD))
+
+# KLayout technology of one build folder, and the GDS streamed from its
+# final DEF, which the ECO revisions use too. The GDS has the cells as
+# instances. The fakeram and fakeregfile views have no layout, so their
+# cells may stay empty.
+define flow_klayout_tech
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_PLATFORM)/KLayout/asap7.lyt \
+	  --output $(1)/klayout.lyt --reference-dir $(1) \
 	  --lef-files $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	    $(foreach vt,R L SL,$(FLOW_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	    $(FLOW_PLATFORM)/lef/fakeram7_256x34.lef $(FLOW_PLATFORM)/lef/fakeregfile_64x64.lef
+endef
 
-# Stream the GDS with the cells as instances. The fakeram and fakeregfile
-# views have no layout, so their cells may stay empty.
-$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.def $(FLOW_KLAYOUT_TECH)
-	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=dmu -rd in_def=$(FLOW_BUILD)/final.def \
+define flow_gds
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=dmu -rd in_def=$(1)/final.def \
 	  -rd in_files="$(foreach vt,R L SL,$(FLOW_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
-	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(FLOW_KLAYOUT_TECH) -rd layer_map="" \
-	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(FLOW_BUILD)/logs/gds.log; exit $${PIPESTATUS[0]}
+	  -rd seal_file="" -rd out_file=$(1)/final.gds -rd tech_file=$(1)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(1)/logs/gds.log; exit $${PIPESTATUS[0]}
+endef

@@ -104,9 +104,160 @@ proc feeding_arrival {inst} {
     return [expr {$sum / $count}]
 }
 
+# Clock arrival of a pin at one corner, in ps
+proc corner_arrival {pin corner} {
+    set vertex [lindex [[get_pins $pin] vertices] 0]
+    set times [::clock_arrival::at_vertex $vertex rise 1]
+    set values {}
+    dict for {clock corners} $times {
+        if {[dict exists $corners $corner]} {
+            lappend values [dict get $corners $corner]
+        }
+    }
+    if {![llength $values]} {
+        error "no clock arrival at $pin"
+    }
+    return [expr {[tcl::mathfunc::max {*}$values] * 1e12}]
+}
+
+# Register clock pins below a gated clock net, through buffers
+proc gated_sinks {net} {
+    set pins {}
+    foreach tree_net [tree_nets $net] {
+        foreach iterm [$tree_net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isSequential] && [[$iterm getMTerm] getName] eq "CLK"} {
+                lappend pins "[rtl_name $inst]/CLK"
+            }
+        }
+    }
+    return $pins
+}
+
+proc mean_arrival {pins corner} {
+    sta::worst_slack_cmd max
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [corner_arrival $pin $corner]}]
+    }
+    return [expr {$sum / [llength $pins]}]
+}
+
+# Trim each gated branch to the free registers
+# The tree builder puts the clock gates on a macro tree of their own and
+# balances it against the register tree by its mean alone, which left some
+# gated branches 35 ps early and others 15 ps late at FF. A late gate moves
+# up one level of that tree, and an early one gets buffers ahead of its
+# clock pin, until its registers' mean meets the free registers' mean at
+# the slow corner. A BUFx4 there adds about 26 ps at SS, and the second
+# pass corrects what the first missed by that step.
+sta::worst_slack_cmd max
+set free_pins {}
+foreach net [tree_nets [$block findNet clk_regs]] {
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [[$inst getMaster] isSequential] && [[$iterm getMTerm] getName] eq "CLK"} {
+            lappend free_pins "[rtl_name $inst]/CLK"
+        }
+    }
+}
+set free_mean [mean_arrival $free_pins slow]
+puts [format "free registers %d, mean arrival %.1f ps slow, %.1f ps fast" [llength $free_pins] \
+    $free_mean [mean_arrival $free_pins fast]]
+
+set trim_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set trim_step 26.0
+set trim_index 0
+set gates {}
+foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    if {[get_name [get_property [get_pins "[rtl_name $gate]/CLK"] clocks]] ne "clk"} continue
+    set sinks [gated_sinks [[$gate findITerm GCLK] getNet]]
+    if {[llength $sinks]} {
+        lappend gates [list $gate $sinks]
+    }
+}
+
+# Trim in two passes, timing once a pass
+set gate_report {}
+foreach pass {1 2} {
+    sta::worst_slack_cmd max
+    set free_mean [mean_arrival $free_pins slow]
+    set gate_report {}
+    foreach entry $gates {
+        lassign $entry gate sinks
+        set clock_pin [$gate findITerm CLK]
+        set gate_pin "[rtl_name $gate]/CLK"
+        set offset [expr {[mean_arrival $sinks slow] - $free_mean}]
+        set action "kept"
+
+        # Move a late gate up one level
+        set driver [[$clock_pin getNet] getFirstOutput]
+        if {$offset > $trim_step / 2 && $driver ne "NULL"
+            && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            set driver_name [rtl_name [$driver getInst]]
+            set level [expr {[corner_arrival $driver_name/[[$driver getMTerm] getName] slow]
+                - [corner_arrival $driver_name/A slow]}]
+            if {abs($offset - $level) < abs($offset)} {
+                set parent [[[$driver getInst] findITerm A] getNet]
+                $clock_pin disconnect
+                $clock_pin connect $parent
+                set action [format "moved up %.1f ps" $level]
+            }
+        }
+
+        # Delay an early gate
+        set count [expr {min(8, int(round(-$offset / $trim_step)))}]
+        if {$count > 0} {
+            for {set index 0} {$index < $count} {incr index} {
+                set buffer [odb::dbInst_create $block $trim_buffer gate_trim_$trim_index]
+                set net [odb::dbNet_create $block gate_trim_net_$trim_index]
+                $net setSigType CLOCK
+                [$buffer findITerm A] connect [$clock_pin getNet]
+                $clock_pin disconnect
+                $clock_pin connect $net
+                [$buffer findITerm Y] connect $net
+                $buffer setLocation {*}[$gate getLocation]
+                $buffer setPlacementStatus PLACED
+                incr trim_index
+            }
+            set action "$count buffers"
+        }
+        lappend gate_report [format "pass %d %-40s %6.1f ps slow, %s" $pass [rtl_name $gate] $offset $action]
+    }
+    puts [join $gate_report "\n"]
+    global_connect
+    detailed_placement
+    estimate_parasitics -placement
+}
+puts "added $trim_index trim buffers"
+
+# Remove the macro tree's buffers that now drive nothing
+set removed 0
+set removing 1
+while {$removing} {
+    set removing 0
+    foreach inst [$block getInsts] {
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        set output [$inst getFirstOutput]
+        if {$output eq "NULL"} continue
+        set net [$output getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+        if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} continue
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        incr removed
+        set removing 1
+    }
+}
+puts "removed $removed unloaded clock buffers"
+estimate_parasitics -placement
+
 # Hang each SRAM clock pin on its own buffer
 # The pin carries 25 fF, so each gets a BUFx12 beside it. The buffer is fed
-# from the tree net whose driver arrival, plus the buffer, comes closest to
+# from the tree net, other than a clock gate's trim buffers, whose driver
+# arrival, plus the buffer, comes closest to
 # the feeding registers' mean less an offset, nearer nets preferred. Clocked
 # that much early, the SRAM keeps its 50 ps input hold without hold
 # buffers and gains the same on its read paths.
@@ -123,6 +274,7 @@ foreach entry $macro_clocks {
     set best ""
     set best_cost 1e30
     foreach net [tree_nets [$block findNet $root_name]] {
+        if {[string match gate_trim_net_* [$net getName]]} continue
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} continue
         set driver_pin "[rtl_name [$driver getInst]]/[[$driver getMTerm] getName]"

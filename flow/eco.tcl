@@ -1,21 +1,17 @@
 # dmu ECO on the routed database
-#
-# Loads a routed database, applies the edit scripts named in ECO_EDITS (none
-# for a null ECO), legalizes only new and changed cells, and routes again
-# only the nets whose pins changed. Unchanged cells stay LOCKED around
-# detailed placement and are PLACED again afterwards.
-#   ECO_INPUT   routed database (fill is removed first)
-#   ECO_OUTPUT  database written after the incremental route
-#   ECO_EDITS   Tcl files sourced between the incremental route's start and end
-#   ECO_REPORTS folder for the stage's reports
 
 source flow/corners.tcl
 set ::clock_tree_built 1
-set eco_input $::env(ECO_INPUT)
-set eco_output $::env(ECO_OUTPUT)
-set eco_edits [expr {[info exists ::env(ECO_EDITS)] ? $::env(ECO_EDITS) : ""}]
-set eco_reports $::env(ECO_REPORTS)
-set eco_route_iterations [expr {[info exists ::env(ECO_ROUTE_ITERATIONS)] ? $::env(ECO_ROUTE_ITERATIONS) : 64}]
+# Take the base's routed database and repairs unless a revision's ECO
+# names its own.
+proc eco_setting {name default} {
+    return [expr {[info exists ::env($name)] ? $::env($name) : $default}]
+}
+set eco_input [eco_setting ECO_INPUT $build/route.odb]
+set eco_output [eco_setting ECO_OUTPUT $build/eco.odb]
+set eco_edits [eco_setting ECO_EDITS flow/eco_repair.tcl]
+set eco_reports [eco_setting ECO_REPORTS $build/reports]
+set eco_route_iterations [eco_setting ECO_ROUTE_ITERATIONS 64]
 file mkdir $eco_reports
 read_db $eco_input
 flow_settings

@@ -2,7 +2,7 @@
 
 source flow/corners.tcl
 set ::clock_tree_built 1
-load_stage route
+load_stage eco
 set_propagated_clock [all_clocks]
 file mkdir $build/reports
 

@@ -14,11 +14,23 @@ foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*VT_SS_nldm_2*.lib*]] {
 read_liberty $platform/lib/NLDM/fakeram7_256x34.lib
 read_liberty $platform/lib/NLDM/fakeregfile_64x64.lib
 read_db $database
-if {![file exists $parasitics]} {
+
+# Apply a fault case's edits
+if {[info exists ::env(SKEW_EDITS)]} {
+    source $::env(SKEW_EDITS)
+}
+
+# Read the extracted wires, or estimate them before routing
+if {$parasitics eq "placement"} {
+    source $platform/setRC.tcl
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+} elseif {![file exists $parasitics]} {
     puts "FAIL  no parasitics at $parasitics"
     exit 1
+} else {
+    read_spef $parasitics
 }
-read_spef $parasitics
 set clk_period 943
 set aclk_period 1886
 source constraints/dmu_clocks.sdc
@@ -28,6 +40,7 @@ set_propagated_clock [all_clocks]
 # Register clock pins come from the timer, SRAM clock pins from the
 # database, since the timer does not count the macros as registers.
 set sinks {}
+set macro_pins {}
 foreach clock {clk aclk} {
     foreach pin [get_pins -quiet [all_registers -clock $clock -clock_pins]] {
         dict set sinks $clock [get_full_name $pin] 1
@@ -46,6 +59,7 @@ foreach inst [[ord::get_db_block] getInsts] {
             exit 1
         }
         dict set sinks [get_name [lindex $clocks 0]] [get_full_name $pin] 1
+        dict set macro_pins [get_full_name $pin] 1
     }
 }
 
@@ -77,18 +91,6 @@ foreach clock {clk aclk} {
         $minimum $mean $maximum [expr {$maximum - $minimum}]]
     puts [format "       earliest %s at %.1f ps" [lindex $arrivals 0 1] $minimum]
     puts [format "       latest   %s at %.1f ps" [lindex $arrivals end 1] $maximum]
-    set limit_name SKEW_LIMIT_${corner_tag}_$clock
-    if {[info exists ::env($limit_name)]} {
-        set limit $::env($limit_name)
-        if {$maximum - $minimum > $limit} {
-            puts [format "FAIL  %s skew %.1f ps at %s is over its budget of %s ps" \
-                $clock [expr {$maximum - $minimum}] $corner_tag $limit]
-            set failed 1
-        } else {
-            puts [format "ok    %s skew %.1f ps at %s within %s ps" \
-                $clock [expr {$maximum - $minimum}] $corner_tag $limit]
-        }
-    }
 }
 
 # Break each clock down by clock gate
@@ -113,29 +115,39 @@ proc branch_of {pin_name} {
     }
     return root
 }
-if {[info exists ::env(SKEW_BRANCHES)]} {
-    set branches {}
-    foreach name [dict keys [dict get $sinks clk]] {
-        dict lappend branches [branch_of $name] [get_property [get_pins $name] arrival_max_rise]
-    }
-    puts [format "%-6s %-48s %6s %9s %9s %9s" corner branch sinks min_ps mean_ps max_ps]
-    dict for {branch values} $branches {
-        set values [lsort -real $values]
-        puts [format "%-6s %-48s %6d %9.1f %9.1f %9.1f" $corner_tag $branch [llength $values] \
-            [lindex $values 0] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [lindex $values end]]
+# Hold each gated branch to the free registers' mean
+set branches {}
+foreach name [dict keys [dict get $sinks clk]] {
+    set branch [expr {[dict exists $macro_pins $name] ? "SRAM clock pins" : [branch_of $name]}]
+    dict lappend branches $branch [get_property [get_pins $name] arrival_max_rise]
+}
+set free_mean [expr {[tcl::mathop::+ {*}[dict get $branches root]] / [llength [dict get $branches root]]}]
+set branch_limit $::env(SKEW_BRANCH_LIMIT_$corner_tag)
+puts [format "%-6s %-46s %6s %9s %9s %9s %9s" corner branch sinks min_ps mean_ps max_ps offset_ps]
+dict for {branch values} $branches {
+    set values [lsort -real $values]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set offset [expr {$mean - $free_mean}]
+    puts [format "%-6s %-46s %6d %9.1f %9.1f %9.1f %+9.1f" $corner_tag $branch [llength $values] \
+        [lindex $values 0] $mean [lindex $values end] $offset]
+    if {$branch ni {root "SRAM clock pins"} && abs($offset) > $branch_limit} {
+        puts [format "FAIL  branch %s is %+.1f ps from the free registers' mean at %s, over %s ps" \
+            $branch $offset $corner_tag $branch_limit]
+        set failed 1
     }
 }
 
 # Compare the clocks' means
 set offset [expr {[dict get $means aclk] - [dict get $means clk]}]
 puts [format "%-6s mean offset clk to aclk %+.1f ps" $corner_tag $offset]
-if {[info exists ::env(SKEW_OFFSET_LIMIT)]} {
-    if {abs($offset) > $::env(SKEW_OFFSET_LIMIT)} {
-        puts [format "FAIL  mean offset %+.1f ps at %s is over its budget of %s ps" \
-            $offset $corner_tag $::env(SKEW_OFFSET_LIMIT)]
-        set failed 1
-    } else {
-        puts [format "ok    mean offset %+.1f ps at %s within %s ps" $offset $corner_tag $::env(SKEW_OFFSET_LIMIT)]
-    }
+set offset_limit $::env(SKEW_OFFSET_LIMIT)
+if {abs($offset) > $offset_limit} {
+    puts [format "FAIL  mean offset %+.1f ps at %s is over its budget of %s ps" $offset $corner_tag $offset_limit]
+    set failed 1
+} else {
+    puts [format "ok    mean offset %+.1f ps at %s within %s ps" $offset $corner_tag $offset_limit]
+}
+if {!$failed} {
+    puts [format "ok    every gated branch within %s ps of the free registers' mean at %s" $branch_limit $corner_tag]
 }
 exit $failed
