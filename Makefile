@@ -13,6 +13,7 @@ include tb/netlist.mk
 include flow/handoff.mk
 include eco/eco.mk
 include eco/patch.mk
+include eco/layout.mk
 
 # protocol models (rumur), outside CI
 model:
@@ -49,7 +50,7 @@ signoff: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds
 	echo "signoff command and own checks finished; see the verdict above"
 
 # The project's own checks on faulty inputs, each of which must fail
-check-faults: check-floorplan-faults netlist-sim-faults handoff-faults apply-loop-faults skew-faults
+check-faults: check-floorplan-faults netlist-sim-faults handoff-faults apply-loop-faults skew-faults eco-share-fault eco-patch-fault
 	! python3 scripts/check_vt_share.py tests/cases/vt_share_fault.def
 
 # Apply window's one-cycle loop on a routed database at the slow corner

@@ -249,7 +249,7 @@ Hand-off views
 ``make handoff`` writes the views of every level into
 ``build/handoff/LEVEL``, for ``dmu``, ``dmu_overrun`` and
 ``dmu_coalesce``. It reads the base from ``build/flow/final.odb`` and
-``final.gds``, and each revision from ``build/eco/LEVEL/final.odb`` and
+``final.gds``, and each revision from ``build/eco/LEVEL/flow/final.odb`` and
 ``final.gds``, which its ECO stage writes. A level whose database or GDS
 is missing stops the target with a message that names the file. Give
 ``HANDOFF_LEVELS`` to write fewer levels, or make one level alone with

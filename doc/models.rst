@@ -238,6 +238,18 @@ The model leaves out the source mask (every source takes part), the
 reads themselves apart from the clocks for which they hold the banks,
 rows, parity, and the coalescing change.
 
+The coalescing revision (``dmu_coalesce``) carries its own version of the
+apply model in its patch, with a second row on one bank and last-writer
+replacement inside a group. Applied to a copy and run by hand with three
+sources, ``apply_coalesce`` explored 1,077,338 states in 32 s with no
+error and every cover hit. Two broken variants stop as they must:
+``apply_coalesce_bank``, which joins records by bank alone, on
+"commit_done before every record is written", and
+``apply_coalesce_both``, which writes both records, on "two records of
+one group on one bank". With four sources the liveness proof ran past
+five minutes, and with two lanes the model cannot place three records to
+one address in one group, which only the testbench covers.
+
 Runs
 ----
 

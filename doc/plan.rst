@@ -367,6 +367,37 @@ about 150 ps for 305 um, which leaves about 65 ps. The return path from
 the bank output register to the port response register has the same
 wire and 231 ps before it.
 
+Spare cells are placed after global placement for the late changes, with
+every input tied low through a tie cell for each four spares. The gates
+are NAND2, NOR2, INV, AND2, OR2, AOI22, OAI22, XOR2, AO21 and BUFx2 in
+turn, and the flops SDFHx1 on the ``clk`` root net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cluster
+     - Place (um)
+     - Gates
+     - Flops
+     - Tie cells
+   * - Beside the apply window, for coalescing
+     - x 145 to 157, y 48 to 63
+     - 160
+     - 16
+     - 44
+   * - Beside the register block, for the overrun flag
+     - x 2 to 11, y 56 to 62
+     - 48
+     - 8
+     - 14
+   * - Grid of 12 clusters, 40 um by 30 um apart below the bank row
+     - x 16 to 227, y 16 to 48
+     - 96
+     - 12
+     - 36
+
+That is 434 cells in all, 340 of them gates and flops and 94 tie cells.
+
 Power grid
 ----------
 

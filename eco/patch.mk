@@ -10,7 +10,7 @@ ECO_PATCH_CASE = tests/cases/eco_patch
 # or the parent revision's resynthesized netlist and routed database.
 eco_patch_parent = $(if $(filter base,$(ECO_PARENT_$(1))),dmu,$(ECO_PARENT_$(1)))
 eco_patch_synth = $(if $(filter dmu,$(1)),$(FLOW_BUILD)/synth.v,$(ECO_BUILD)/$(1)/flow/synth.v)
-eco_patch_database = $(if $(filter dmu,$(1)),$(FLOW_BUILD)/final.odb,$(ECO_BUILD)/$(1)/final.odb)
+eco_patch_database = $(if $(filter dmu,$(1)),$(FLOW_BUILD)/final.odb,$(ECO_BUILD)/$(1)/flow/final.odb)
 eco_patch_views = $(ECO_PATCH_BUILD)/views/$(1)
 
 # The edit file that the ECO stage takes in ECO_EDITS

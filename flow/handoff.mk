@@ -16,7 +16,7 @@ HANDOFF_PIN_FAULT = tests/cases/handoff_pins_swapped.pins
 
 # Routed database and GDS of a level, without their extension. The base
 # comes from the flow, each revision from its ECO stage.
-handoff_source = $(if $(filter $(HANDOFF_BASE),$(1)),$(FLOW_BUILD)/final,$(ECO_BUILD)/$(1)/final)
+handoff_source = $(if $(filter $(HANDOFF_BASE),$(1)),$(FLOW_BUILD)/final,$(ECO_BUILD)/$(1)/flow/final)
 
 # Views of a level, in the order in which they are written
 handoff_views = $(1).odb $(1).gds $(1).pins $(1).lef $(1).v $(1).spef \
