@@ -30,7 +30,7 @@ coverage:
 early: $(FLOW_BUILD)/global_place.odb
 	signoff run signoff/dmu.toml --early $(FLOW_BUILD)/global_place.odb
 
-ci: bench flow-ci early
+ci: bench eco-ci flow-ci early
 
 # Whole sign-off on the routed database and its GDS, then the project's own
 # checks: floorplan, pins and chains, SLVT share, clock skew, the apply loop

@@ -17,7 +17,7 @@ ECO_BASE_FILES = design.json doc/interface.rst flow/config.mk scripts/list_modul
 # into an existing tree leaves in place.
 ECO_COPY = rsync -a --delete --exclude /.patched --exclude /build --include /flow/config.mk --exclude '/flow/*'
 
-.PHONY: $(foreach revision,$(ECO_REVISIONS),eco-tree-$(revision) eco-bench-$(revision) eco-synth-$(revision)) \
+.PHONY: $(foreach revision,$(ECO_REVISIONS),eco-tree-$(revision) eco-bench-$(revision) eco-ci-$(revision) eco-synth-$(revision)) eco-ci \
   eco-faults-dmu_overrun
 
 # Copy the parent tree and apply the revision's patches in name order.
@@ -47,6 +47,10 @@ eco-bench-$(1): $(ECO_BUILD)/$(1)/.patched
 	cd $(ECO_BUILD)/$(1) && signoff run signoff/dmu.toml --only lock,design,bench,mutants,coverage \
 	  -j $(ECO_JOBS) --out build/signoff-runs/bench
 
+# design and bench checks alone, as CI runs them
+eco-ci-$(1): $(ECO_BUILD)/$(1)/.patched
+	cd $(ECO_BUILD)/$(1) && signoff run signoff/dmu.toml --only design,bench --out build/signoff-runs/ci
+
 # synthesis with the base's settings, on the copy's RTL
 eco-synth-$(1): $(ECO_BUILD)/$(1)/.patched
 	$(MAKE) -C $(ECO_BUILD)/$(1) -f $(CURDIR)/flow/flow.mk FLOW_BUILD=flow FLOW_THREADS=$(ECO_THREADS) synth
@@ -54,6 +58,8 @@ eco-synth-$(1): $(ECO_BUILD)/$(1)/.patched
 endef
 
 $(foreach revision,$(ECO_REVISIONS),$(eval $(call eco_revision,$(revision))))
+
+eco-ci: $(ECO_REVISIONS:%=eco-ci-%)
 
 # The overrun run must fail on the base RTL and on a clear that wins over
 # an overrun in the same clock. Each fault tree runs the bench alone.
