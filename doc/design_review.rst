@@ -107,7 +107,7 @@ run records). A second review added the cases S1 to S4.
        macro rows, and an early drop analysis at the floorplan.
      - Early drop analysis at the floorplan (run 02: 0.84% with macro
        power alone); sign-off ``ir`` later.
-     - Passes: static drop 0.99% on VDD and 1.06% on VSS against 3% (sign-off run).
+     - Passes: static drop 1.06% against 3% (run 07, sign-off ``ir``).
    * - R11
      - The bank row needs 239 to 247 um and fits the outline only for a
        certain average cell size. 17 or 18 banks do not fit one row.
@@ -116,7 +116,7 @@ run records). A second review added the cases S1 to S4.
        short second row.
      - Floorplan check in CI (``scripts/check_floorplan.py``), which
        places the 16 banks in one row with 11.556 um channels (run 02).
-     - Passes: the floorplan check reads 16 banks in one row on the final database (sign-off run).
+     - Passes: the floorplan check reads 16 banks in one row on the final database (run 07).
    * - R12
      - The size ceiling of 96,000 cells lets synthesis reach 144,000
        before the size check fails.
@@ -125,7 +125,7 @@ run records). A second review added the cases S1 to S4.
        count at the first synthesis and the bank count.
      - Cell count of the first synthesis (run 01: 41,073 cells with 16
        banks).
-     - Holds: the last synthesis has 41,052 cells as sign-off counts them.
+     - Holds: the synthesis of run 07 has 41,052 cells as sign-off counts them.
    * - S1
      - The source ID, as configuration, would be in force only from the
        first commit opening, so writes before it carry the reset ID.
@@ -142,7 +142,7 @@ run records). A second review added the cases S1 to S4.
        constraints add it to the uncertainty of every path between the
        two clocks, and chip integration checks it.
      - Functional-mode timing at both corners.
-     - Listed miss: paths between the clocks meet setup at every corner, but five ``clk`` to ``aclk`` paths miss hold at FF by up to 5.9 ps (sign-off run, pending).
+     - Passes: every path between the clocks meets setup and hold at SS, TT and FF with the 20 ps in its uncertainty (run 07, sign-off ``slack``). The mean offset between the two trees, +24.9 ps at SS and +16.5 ps at FF, misses the plan's skew budget of 15 ps and is listed under ``skew``.
    * - S3
      - A core reset of one chip loses its log and queues, so the other
        chips wait for its end record or apply its later writes a cycle

@@ -94,9 +94,9 @@ board must follow these rules:
   show the neighbor's state, so this rule rests on the specification
   alone.
 
-In functional mode both resets reach the registers within one ``clk``
-period (943 ps) after they change at the pins, and they have no hold
-check. In scan shift, ``test_mode`` bypasses the synchronizers and the
+In functional mode ``rst_n`` reaches the registers within one ``clk``
+period (943 ps) and ``aresetn`` within one ``aclk`` period (1,886 ps)
+after they change at the pins, and they have no hold check. In scan shift, ``test_mode`` bypasses the synchronizers and the
 tester drives the resets directly.
 
 Link neighbors

@@ -149,8 +149,8 @@ and third runs were started by hand on their build folders, as
 ``signoff run signoff/dmu.toml -j 8 --record`` with the folder given by
 ``-D flow``, and the own checks as separate make targets, rather than
 through one ``make signoff`` from a clean checkout. The worst
-paths are kept in ``runs/05_worst_paths.txt`` and the layout in
-``runs/routed.png``.
+paths are kept in ``runs/05_worst_paths.txt``. The layout picture
+``runs/routed.png`` now shows run 07.
 
 .. list-table::
    :header-rows: 1

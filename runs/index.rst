@@ -103,3 +103,21 @@ Runs
      - 0 (24.45% of resources used)
      - 0 (router); deck passes
      - 13,941
+   * - 06 ECO stage, null and one-buffer cases
+     - 911227f
+     - incremental route on run 05's routed database
+     - 
+     - 
+     - +4.2 (flow, after the repair case)
+     - 
+     - 0 (router, every case with the clock rule dropped)
+     - 13,941
+   * - 07 closing run from a clean clone (recorded)
+     - d15f4ff
+     - GDS, whole sign-off: SIGNOFF PASS; own skew check fails
+     - +13.4 (sign-off, SS)
+     - 0
+     - +0.9 (sign-off, FF)
+     - 0 (24.49% of resources used)
+     - 0 (router); deck passes
+     - 13,754

@@ -11,13 +11,14 @@ a clock. The block is hardened flat as `dmu` in ASAP7 at 1.06 GHz
 
 <img src="runs/routed.png" width="560" alt="Routed dmu: bank row along the north edge, receive buffers at the south-east corner, write log at the south-west, pins on the south and west edges">
 
-The block is **not signed off**. It is routed, with GDS, and its
-recorded whole sign-off run gives SIGNOFF OPEN: 27 checks pass, and hold
-at the fast corner stays open in signoff/pending (9 endpoints, worst
--5.9 ps on a `clk` to `aclk` path). Every figure below comes from that
-run (run 05 of the run records, third run), on the database that the
-stages of commit db90c78 build from the RTL of commit 8717f47, which is
-frozen.
+The block is **not signed off**, because one of the project's own checks
+fails. One `make signoff` on a clean clone of commit d15f4ff, with
+`build/` linked to an empty folder, rebuilt the block to GDS and gave
+SIGNOFF PASS for `dmu` (28 checks pass, the rest not applicable), and
+every own check passed but the clock skew check, which stays open in
+signoff/pending. Every figure below comes from that run (run 07 of the
+run records, recorded in runs/signoff.csv), on the RTL of commit 8717f47,
+which is frozen.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -25,20 +26,21 @@ frozen.
 | Read latency, no conflict | at most 5 clocks | 5 | sign-off bench `test=workload` |
 | Apply rate in a commit | 4 records a clock | 4.00 | sign-off bench `test=workload` |
 | Commit of 256 random writes | within 110 clocks of the last arrival | 73 | sign-off bench `test=workload` |
-| Setup at SS, 5% OCV, 28 ps uncertainty | slack not negative | +3.2 ps (SS), +113.8 ps (TT), +165.2 ps (FF) | sign-off run |
-| Hold at SS and FF, 8 ps uncertainty | slack not negative | +17.3 ps (SS); **-5.9 ps (FF)**, 9 of 13,676 endpoints | sign-off run |
-| Port budgets, skew at port registers | 380, 470, 500 and 940 ps; 5% of the period | met; 29.5 ps of skew at `clk` port registers (limit 47.2) | sign-off run |
-| Slew | 320 ps (Liberty) | worst 279 ps at SS; clock pins 38.2 ps (limit 60) | sign-off run |
-| Apply loop slack | 150 ps | +181.9 ps at placement (estimated wires) | flow placement report |
-| Outline | 2:1 at 46% starting utilization | 239.76 x 119.88 um die, 46.08% | floorplan check |
-| SLVT share | at most 35% of cells | 6.8% of 48,720 cells | `scripts/check_vt_share.py` |
-| Static IR drop | at most 3% per rail | 0.99% (VDD), 1.06% (VSS) | sign-off run |
-| Signal layers | M1 to M7, M8 and M9 for power | signals on M1 to M7, supplies up to M9 | sign-off run, floorplan check |
-| DRC, LVS | no class of error beyond a stock block's | pass | sign-off run |
+| Setup at SS, 5% OCV, 28 ps uncertainty | slack not negative | +13.4 ps (SS), +134.7 ps (TT), +181.5 ps (FF) | sign-off |
+| Hold at SS and FF, 8 ps uncertainty | slack not negative | +16.9 ps (SS), +0.9 ps (FF) | sign-off |
+| Port budgets, skew at port registers | 380, 470, 500 and 940 ps; 5% of the period | met, worst read port input +38.4 ps; 17.0 ps of skew at `clk` port registers (limit 47.2) | sign-off |
+| Clock skew budget (plan, Clocks) | gated branches within 13 ps (SS) and 8 ps (FF) of the free registers, `aclk` within 15 ps of `clk` | **missed**: branches -15.9 to +19.1 ps (SS) and -12.3 to +10.7 ps (FF); `aclk` +24.9 ps (SS), +16.5 ps (FF) | `make skew` |
+| Slew | 320 ps (Liberty) | worst 310.4 ps at SS; clock pins 37.4 ps (limit 60) | sign-off |
+| Apply loop slack | not negative; 150 ps kept for coalescing | +111.0 ps at SS on the routed wires, so 39 ps of the reserve is missing | `make apply-loop` |
+| Outline | 239.76 x 119.88 um, fixed at RTL freeze | 239.76 x 119.88 um, 28,742 um2 | sign-off goals, floorplan check |
+| SLVT share | at most 35% of cells | 6.9% | `scripts/check_vt_share.py` |
+| Static IR drop | at most 3% per rail | 0.98% (VDD), 1.06% (VSS) | sign-off |
+| Signal layers | M1 to M7, M8 and M9 for power | signals on M1 to M7, supplies up to M9 | sign-off, floorplan check |
+| DRC, LVS | no class of error beyond a stock block's | pass | sign-off |
 | Scan shift | every chain at the `scan_shift` clock | 8 chains, 6,257 flops pass | `make scan-shift` |
 | Four-state | no control output unknown after reset | 58 outputs known | `make four-state` |
-| Cells | about 48,000 planned | 41,052 synthesized; 48,720 placed and routed (fill and taps left out) | sign-off run |
-| Power | none given | 161.7 mW at TT on the workload, 145.2 mW of it the SRAMs' | sign-off run |
+| Cells | about 48,000 planned | 41,052 synthesized; 48,105 placed and routed (fill and taps left out) | sign-off, database count |
+| Power | none given | 161.6 mW at TT on the workload, 145.2 mW of it the SRAMs' | sign-off |
 
 The bench figures come from the bench runs of the whole sign-off run.
 Paths through the SRAMs are timed with their typical-only views, and
@@ -48,30 +50,36 @@ estimates.
 ## Status
 
 Closed: the interface specification and the plan, the protocol models,
-the full RTL, the reference model and the
-self-checking bench (eleven runs, coverage 99.2% of lines and 97.6% of
-branches, mutants 96.7% and 100%), constraints for both modes, and the
-team's own stages from floorplan through routing, fill and GDS.
+the full RTL, the reference model and the self-checking bench (eleven
+runs, coverage 99.2% of lines and 97.6% of branches, mutants 96.7% and
+100%), constraints for both modes, and the team's own stages from
+floorplan through routing, the ECO stage, fill and GDS. Each stage reruns
+when the content of its own inputs changes.
 
-The RTL is frozen at commit 8717f47. The design RTL has not changed
-since commit 31bfd8c, and 8717f47 changed only the bank SRAM's
-simulation model. No report, review finding or failing test of the
-first whole sign-off called for an RTL change, and any later one needs
-such a reason. The outline is fixed in the plan (Floorplan).
+The RTL is frozen at commit 8717f47, and the outline is fixed in the plan
+(Floorplan). The block is flat, so there is no hierarchy to time flat,
+and the sign-off check of levels has nothing to judge.
 
-The block is flat, so there is no hierarchy to time flat, and the
-sign-off check of levels has nothing to judge.
+Open, in signoff/pending under `skew`: the clock skew budget that the
+plan derives. The clock gates and the `aclk` balance are trimmed on
+estimated wires after the tree is built, and the routed tree lands up
+to 20 ps away (run 07). A second trim on the routed wires was tried and
+stopped, because one buffer ahead of a gate (30 ps at SS) is too coarse
+a step. Hold buffers also still sit on the unbranched input trunks of
+168 read and write ports (235 cells), which the long paths share. The
+apply loop keeps 111 ps of the 150 ps reserved for coalescing.
 
-Open, with its figure in signoff/pending: hold at the fast corner on
-the `clk` to `aclk` answer paths. Three repairs with margins (at the
-tree, and twice at global route) missed it, because the flow's
-estimates read these paths met. A last repair on the routed database is
-not yet possible, because the incremental detailed route of the finish
-stage diverged (run 04 record, Finish stage). The antenna check
-has nothing to judge, because the kit has no antenna rules, and the
-LVS check traces metal to pins, because the kit has no LVS deck. The
-SRAMs are timed with typical-only views. The hand-off views
-(`make handoff`) have not yet been written from this database.
+The antenna check has nothing to judge, because the kit has no antenna
+rules, and the LVS check traces metal to pins, because the kit has no
+LVS deck. The SRAMs are timed with typical-only views.
+
+The late changes are built as two revisions, `dmu_overrun` (an overrun
+flag ORed into `err_irq`) and `dmu_coalesce` (`dmu_overrun` plus
+coalescing), each as patches in eco/ applied to a copy and as a scripted
+ECO on the routed base. Their specification, RTL, model and bench pass
+on the patched copies, and CI runs their bench. Neither revision is
+signed off yet, the hand-off views of the three levels have not been
+written from their routed databases, and no release has been made.
 
 ## Building and testing
 
@@ -85,10 +93,10 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the lock, design, bench, mutant and coverage checks, the flow
+It runs the lock, design, bench, mutant and coverage checks, the design
+and bench checks of both revisions on their patched copies, the flow
 through global placement with its own checks, the floorplan and scan
-check, and `signoff run --early` on the placed database. From a clean
-clone it took 18 minutes on 8 threads. Other targets:
+check, and `signoff run --early` on the placed database. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -96,16 +104,21 @@ clone it took 18 minutes on 8 threads. Other targets:
 | `make coverage` | coverage and mutants |
 | `make model` | the Murphi protocol models (about 11 minutes) |
 | `make synth`, `floorplan`, `pdn`, `global_place`, `place` | one flow stage each, saving a database in build/flow |
-| `make cts`, `groute`, `route`, `finish`, `gds` | clock tree, routing, fill and GDS, rerun only when their inputs' content changes |
-| `make signoff` | rebuilds to GDS, runs the whole sign-off and the project's own checks (floorplan and scan, SLVT share, scan shift and four-state simulations); `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
+| `make cts`, `groute`, `route`, `eco`, `finish`, `gds` | clock tree, routing, repair by ECO on the routed database, fill and GDS |
+| `make signoff` | rebuilds to GDS, runs the whole sign-off and the project's own checks (floorplan and scan, SLVT share, clock skew, apply loop, scan shift and four-state); `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
+| `make skew`, `apply-loop` | clock insertion delay and skew at SS and FF, and the apply loop's slack at SS, on the routed database |
 | `make scan-shift`, `four-state` | the netlist simulations alone (Icarus) |
-| `make handoff` | GDS, LEF, Liberty at both corners, netlist, SPEF and an SDC for each mode, in build/handoff |
+| `make eco-tree-REV`, `eco-bench-REV`, `eco-synth-REV` | the patched copy of revision REV (`dmu_overrun`, `dmu_coalesce`), its bench, its synthesis |
+| `make eco-patch-REV`, `eco-layout-REV`, `eco-signoff-REV` | the revision's netlist patch, its ECO on the parent's routed database through fill and GDS, and its sign-off and own checks |
+| `make handoff` | for each level: routed database, GDS, LEF, Liberty at both corners, netlist, SPEF, an SDC for each mode and the pin order, in build/handoff/LEVEL |
 | `make check-faults` | feeds each own check a faulty input, which it must reject |
 
-On this machine (15 cores) the flow from synthesis to the routed
-database took 43 minutes from an empty build folder, 28 of them in
-detailed routing on 12 threads, and a whole sign-off run took 10
-minutes on 8 jobs with nothing else running.
+Every stage reruns only when the content of its own inputs changes, so
+a new checkout over a kept build folder rebuilds nothing. On this machine
+(15 cores, 47 GB) `make signoff` took 69 minutes from an empty build
+folder to GDS, 36 of them in detailed routing on 12 threads, and the
+sign-off run 12 minutes on 8 jobs. One detailed route takes up to 25 GB,
+so two must not run side by side.
 
 ## Layout of the repository
 
@@ -116,6 +129,7 @@ minutes on 8 jobs with nothing else running.
 | model/ | the Python reference model, the case generator and the Murphi models |
 | constraints/ | SDC by mode, and the views' SDC for hand-off |
 | flow/, scripts/ | synthesis settings, the Tcl stages and the own checks |
-| signoff/ | sign-off configuration, locked limits and the pending list |
-| doc/ | specification, protocol models and design review |
+| signoff/ | sign-off configurations of the base and both revisions, locked limits and the pending list |
+| doc/ | specification, plan, chip integration guide, protocol models and design review |
+| eco/ | the revisions' patches, their make rules and their repair script |
 | runs/ | run records, the sign-off record and the layout pictures |
