@@ -8,11 +8,11 @@ outline, pins and clock tree: the base ``dmu`` and its two revisions
 ``dmu_overrun`` and ``dmu_coalesce``. You place one level on the chip,
 with the views of that level's hand-off folder.
 
-The base is not signed off. Its recorded sign-off run (run 05 of the run
-records, third run, in ``runs/signoff.csv``) gives SIGNOFF OPEN with one
-open item: hold at the fast corner misses by up to 5.9 ps on 9 ``clk`` to
-``aclk`` endpoints. Every figure below comes from that run unless another
-run is named.
+The base gives SIGNOFF PASS in its recorded sign-off run (run 07 of the
+run records, in ``runs/signoff.csv``), but it is not signed off, because
+the project's own clock skew check fails (see Estimates and unchecked
+items). Every figure below comes from that run unless another run is
+named.
 
 Clocks
 ------
@@ -55,17 +55,17 @@ clock pins are on the west edge, where the block's trees start.
      - TT
      - FF
    * - ``clk``
-     - 322 ps
-     - 238 ps
-     - 191 ps
+     - 328 ps
+     - 243 ps
+     - 195 ps
    * - ``aclk``
-     - 331 ps
-     - 246 ps
-     - 199 ps
+     - 354 ps
+     - 263 ps
+     - 212 ps
 
-The registers on port paths of ``clk`` lie within 29.5 ps of the mean
+The registers on port paths of ``clk`` lie within 17.0 ps of the mean
 arrival at SS (the sign-off limit is 5% of the period, 47.2 ps), and the
-slew at the clock pins is at most 38.2 ps (limit 60 ps). The arrival
+slew at the clock pins is at most 37.4 ps (limit 60 ps). The arrival
 figures are those of the sign-off report of the run. The Liberty models
 include the insertion delay in their arcs.
 
@@ -331,7 +331,6 @@ Revisions
 Both revisions are ECOs on the routed base, with the base's outline,
 pins and clock tree. Each may add or move at most 1% of the base's
 instances, and its new flops join existing clock leaves and scan chains.
-Neither has been signed off yet, so no figure of theirs is given here.
 Register addresses and bit positions of each change are in the interface
 specification's section for its revision.
 
@@ -343,6 +342,14 @@ A sticky AXI4-Lite status bit is set when ``cycle_start`` arrives before
 ``err_irq`` can therefore rise on an overrun, and software that serves
 it must read the new bit too. The revision is built from the base
 database and stands alone.
+
+Its ECO (run 08) added 19 cells, reused 5 spare cells, removed 9 and
+moved none (0.04% of the base's 48,105 instances), and rerouted 84 nets.
+It gives SIGNOFF PASS with setup +3.3 ps at SS (the ``rx3_up`` output,
+which the patch's reset term loads) and hold +4.1 ps at FF. The two new
+flops join scan chain 3, which grows to 883 flops, and the scan shift simulation passes all 6,259 flops. Pins, pin order,
+outline and clock tree are those of the base, with the two new flops on
+existing ``clk`` leaf nets.
 
 ``dmu_coalesce``
 ~~~~~~~~~~~~~~~~
@@ -370,6 +377,10 @@ Estimates and unchecked items
   judge, and the abstract carries no antenna values. Nets that cross the
   block's edge are not checked for antennas by the block.
 * The kit has no LVS deck, so the LVS check traces metal to pins.
-* Hold at FF is open on the ``clk`` to ``aclk`` answer paths (listed in
-  ``signoff/pending``). These paths lie inside the block, so the timing
-  models do not show them.
+* The clock skew budget of the plan is missed and listed in
+  ``signoff/pending``: ``aclk`` reaches its registers 24.9 ps (SS) and
+  16.5 ps (FF) after ``clk``, against 15 ps, and some gated ``clk``
+  branches lie up to 19.1 ps from the free registers. Sign-off times
+  every path with these arrivals and passes, so the offset only narrows
+  the margin of the paths between the clocks inside the block. The
+  timing models include it in their arcs.

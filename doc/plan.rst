@@ -429,6 +429,27 @@ against the 3% limit. The bank row and the buffers draw about 4.6 and
 rather than at a wide pitch. Cell power comes on top and is judged by the
 sign-off drop analysis on the workload's activity.
 
+Late changes
+------------
+
+The two late changes are delivered as revisions of the routed base:
+``dmu_overrun`` adds the overrun flag, and ``dmu_coalesce`` adds
+coalescing to ``dmu_overrun``. Their RTL, model and bench changes are
+patches in eco/ that make applies to a copy. Each revision is
+resynthesized, and ``scripts/eco_patch.py`` compares its netlist with
+its parent's, proves the unchanged points equal with ABC, and writes odb
+edits that copy only the changed cones into the parent's routed database,
+taking free spare cells of the same type within 20 um first. The ECO
+stage then repairs violated paths on the parent's extracted wires, routes
+the changed nets, and fill follows.
+
+The clock tree is frozen. A new flop becomes a scan flop on the nearest
+existing ``clk`` leaf net and splits the chain link that adds the least
+wire. Each revision may add or move at most 1% of the base's 48,105
+instances, counted whole against the base and without fill, decap and
+tap cells. The ECO takes out the fill and decap cells and places them
+again after the route.
+
 Constraints
 -----------
 

@@ -10,7 +10,7 @@ ECO_PARENT_dmu_overrun = base
 ECO_PARENT_dmu_coalesce = dmu_overrun
 
 # what the bench, sign-off and synthesis read from the base
-ECO_BASE_FILES = design.json doc/interface.rst flow/config.mk scripts/list_modules.py \
+ECO_BASE_FILES = design.json doc/interface.rst flow/config.mk scripts/list_modules.py runs/signoff.csv \
   $(shell find rtl tb model tests/cases signoff constraints -type f -not -name '*.pyc')
 
 # Copy a revision tree without its own build products, which a copy

@@ -5,7 +5,12 @@
 # through the ECO stage, then fill and GDS, in the revision's flow folder.
 eco_layout = $(ECO_BUILD)/$(1)/flow
 eco_layout_parent = $(if $(filter base,$(ECO_PARENT_$(1))),$(FLOW_BUILD),$(call eco_layout,$(ECO_PARENT_$(1))))
-ECO_LAYOUT_SCRIPTS = flow/eco.tcl flow/finish.tcl eco/revision_repair.tcl $(FLOW_BACKEND_SHARED)
+ECO_LAYOUT_SCRIPTS = flow/eco.tcl flow/finish.tcl
+
+# Repair after the patch. Coalescing changes the apply window's loop and
+# is repaired on estimated wires throughout.
+eco_repair = $(or $(ECO_REPAIR_$(1)),eco/revision_repair.tcl)
+ECO_REPAIR_dmu_coalesce = eco/coalesce_repair.tcl
 
 .PHONY: $(foreach revision,$(ECO_REVISIONS),eco-layout-$(revision) eco-signoff-$(revision)) eco-share-fault
 
@@ -19,7 +24,7 @@ endef
 
 define eco_layout_revision
 FLOW_INPUTS_$(1)_eco = $(call eco_layout_parent,$(1))/final.odb $(call eco_layout_parent,$(1))/final.spef \
-  $(call eco_patch_edits,$(1)) $(ECO_LAYOUT_SCRIPTS)
+  $(call eco_patch_edits,$(1)) $(ECO_LAYOUT_SCRIPTS) $(call eco_repair,$(1)) $(FLOW_BACKEND_SHARED)
 
 # resynthesized netlist, for the patch and for equivalence
 $(call eco_layout,$(1))/synth.v: $(ECO_BUILD)/$(1)/.patched
@@ -36,7 +41,7 @@ $(call eco_layout,$(1))/finish.inputs: $(call eco_layout,$(1))/eco.odb FORCE
 $(call eco_layout,$(1))/eco.odb: $(call eco_layout,$(1))/eco.inputs
 	mkdir -p $$(@D)/logs $$(@D)/reports
 	ECO_INPUT=$(call eco_layout_parent,$(1))/final.odb ECO_OUTPUT=$$@ \
-	  ECO_EDITS="$(call eco_patch_edits,$(1)) eco/revision_repair.tcl" \
+	  ECO_EDITS="$(call eco_patch_edits,$(1)) $(call eco_repair,$(1))" \
 	  ECO_PARENT_SPEF=$(call eco_layout_parent,$(1))/final.spef ECO_REPORTS=$$(@D)/reports \
 	  FLOW_BUILD=$$(@D) $(subst -threads $(FLOW_THREADS),-threads $(ROUTE_THREADS),$(FLOW_OPENROAD)) \
 	  flow/eco.tcl 2>&1 | tee $$(@D)/logs/eco.log; exit $$$${PIPESTATUS[0]}

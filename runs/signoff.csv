@@ -16,3 +16,21 @@ dmu,setup_slack_ns,0.01339
 dmu,synth_cells,41052
 dmu,timed_endpoints,28708
 dmu,wire_length_um,451099
+dmu_overrun,bench_apply_rate,4
+dmu_overrun,bench_commit_clocks,73
+dmu_overrun,bench_read_latency,5
+dmu_overrun,bench_read_rate,16
+dmu_overrun,cell_area_um2,6583.76
+dmu_overrun,core_area_um2,27207.4
+dmu_overrun,die_area_um2,28742.4
+dmu_overrun,eco_share_pct,0.0394969
+dmu_overrun,excepted_endpoints,5180
+dmu_overrun,exceptions,7
+dmu_overrun,hold_slack_ns,0.00408
+dmu_overrun,max_delays_ns,12.829
+dmu_overrun,period_ns,0.943
+dmu_overrun,power_mw,161.639
+dmu_overrun,setup_slack_ns,0.003293
+dmu_overrun,synth_cells,41013
+dmu_overrun,timed_endpoints,28716
+dmu_overrun,wire_length_um,451515
