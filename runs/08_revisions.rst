@@ -1,0 +1,78 @@
+Run 08: the two revisions on the signed-off base
+=================================================
+
+Run 08 builds the two late changes as ECOs on run 07's routed database,
+with the clock tree frozen. Each revision's RTL, model and bench changes
+are patches in eco/, applied to a copy (``build/eco/REV``), resynthesized
+there, and patched into its parent's routed database by
+``scripts/eco_patch.py`` through the ECO stage, fill and GDS
+(``make eco-layout-REV``). Sign-off runs inside the copy with
+``signoff/REV.toml`` (``make eco-signoff-REV``), which compares the
+result with the base's final database in its ``[frozen]`` table.
+
+``dmu_overrun``
+---------------
+
+The patch script found 5 changed points among 8,505, proved the rest
+equal with ABC, and changed them by adding the two new registers and
+replacing three nets of the database by the revision's:
+
+.. code-block:: text
+
+   8505 functional points, 3185 differ in structure, 3 new registers, 1 registers gone
+   points changed: 5 (listed in build/eco-patch/dmu_overrun/points.txt)
+   cells added: 11, with the reused spares 0.03% of 48105 instances
+   u_counters.error_q[6]$_SDFF_PN0_ joins chain 3 between u_write_log.used[3]$_SDFF_PN0_ and u_counters.source_id[1]$_SDFFE_PN0P_
+   u_counters.err_overrun_q$_SDFF_PN0_ joins chain 3 between u_write_log.stored_q[6]$_SDFF_PN0_ and g_port[1].u_port.rsp_data[14]$_DFF_P_
+
+The register that Yosys renamed (``s_axi_awready_q``, kept as
+``s_axi_wready_q`` in the revision) was paired by its function and keeps
+the database's name. The repair on the parent's extraction found 6 FF hold
+endpoints (worst -14.6 ps) and ended at +4.1 ps. The incremental route
+started with 204 faults and ended with none after four passes.
+
+The first sign-off run failed only ``frozen``: the clock tree comparison
+printed a name with brackets that the ``except`` pattern did not match.
+With the pattern mended, the second run gave SIGNOFF PASS (28 checks) and
+was recorded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base (run 07)
+     - ``dmu_overrun``
+   * - Sign-off verdict
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+   * - Setup slack at SS (ps)
+     - +13.4
+     - +3.3 (output ``rx3_up``)
+   * - Hold slack at FF (ps)
+     - +0.9
+     - +4.1
+   * - Cells added, removed, resized, moved
+     -
+     - 19, 9, 0, 0
+   * - Share of the base's instances added or moved
+     -
+     - 0.04% (limit 1%)
+   * - Nets rerouted
+     -
+     - 84
+   * - Scan flops, chain 3
+     - 6,257, 881
+     - 6,259, 883
+   * - Apply loop at SS (ps)
+     - +111.0
+     - +110.7
+   * - Synthesized cells
+     - 41,052
+     - 41,013
+
+The ``rx3_up`` output lost 58 ps of its 61 ps, because the patch's event
+term takes the core reset, whose synchronizer output also gates the
+ready outputs. The own checks passed on the revision (floorplan and scan,
+SLVT share, share of changed instances, apply loop, scan shift through
+6,259 flops, four-state) except ``make skew``, whose figures are the
+frozen base's.
