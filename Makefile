@@ -34,7 +34,8 @@ ci: bench eco-ci flow-ci early
 
 # Whole sign-off on the routed database and its GDS, then the project's own
 # checks: floorplan, pins and chains, SLVT share, clock skew, the apply loop
-# and the netlist simulations. Every part runs, and the target fails if any part failed.
+# and the netlist simulations, then the same for each ECO revision. Every
+# part runs, and the target fails if any part failed.
 # Give SIGNOFF_FLAGS=--record to renew runs/signoff.csv.
 SIGNOFF_FLAGS =
 signoff: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds
@@ -46,8 +47,11 @@ signoff: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds
 	$(MAKE) --no-print-directory apply-loop || failed="$$failed apply_loop"; \
 	$(MAKE) --no-print-directory scan-shift || failed="$$failed scan_shift"; \
 	$(MAKE) --no-print-directory four-state || failed="$$failed four_state"; \
+	for revision in $(ECO_REVISIONS); do \
+	  $(MAKE) --no-print-directory eco-signoff-$$revision || failed="$$failed $$revision"; \
+	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; \
-	echo "signoff command and own checks finished; see the verdict above"
+	echo "signoff command and own checks finished at every level; see the verdicts above"
 
 # The project's own checks on faulty inputs, each of which must fail
 check-faults: check-floorplan-faults netlist-sim-faults handoff-faults apply-loop-faults skew-faults eco-share-fault eco-patch-fault

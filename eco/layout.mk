@@ -15,39 +15,47 @@ ECO_REPAIR_dmu_coalesce = eco/coalesce_repair.tcl
 .PHONY: $(foreach revision,$(ECO_REVISIONS),eco-layout-$(revision) eco-signoff-$(revision)) eco-share-fault
 
 # Rewrite a digest file only when the digest of its inputs changed, as the
-# base's stages do.
+# base's stages do. The recipe runs under make -n too.
 define eco_digest
-	@mkdir -p $(@D)
-	@sha256sum $(1) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $@ changed"; fi
+	+@mkdir -p $(@D); sha256sum $(1) > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $@ changed"; fi
 endef
 
-define eco_layout_revision
-FLOW_INPUTS_$(1)_eco = $(call eco_layout_parent,$(1))/final.odb $(call eco_layout_parent,$(1))/final.spef \
-  $(call eco_patch_edits,$(1)) $(ECO_LAYOUT_SCRIPTS) $(call eco_repair,$(1)) $(FLOW_BACKEND_SHARED)
+# One ECO round: patch and repair the database in $(2) into the folder $(1),
+# then fill. $(3) names its digests, $(4) is the patch and $(5) the repair.
+define eco_round
+FLOW_INPUTS_$(3)_eco = $(2)/final.odb $(2)/final.spef $(4) $(ECO_LAYOUT_SCRIPTS) $(5) $(FLOW_BACKEND_SHARED)
 
+$(1)/eco.inputs: $(2)/final.odb $(4) FORCE
+	$$(call eco_digest,$$(FLOW_INPUTS_$(3)_eco))
+
+FLOW_INPUTS_$(3)_finish = $(1)/eco.odb flow/finish.tcl $(FLOW_BACKEND_SHARED)
+
+$(1)/finish.inputs: $(1)/eco.odb FORCE
+	$$(call eco_digest,$$(FLOW_INPUTS_$(3)_finish))
+
+$(1)/eco.odb: $(1)/eco.inputs
+	mkdir -p $$(@D)/logs $$(@D)/reports
+	ECO_INPUT=$(2)/final.odb ECO_OUTPUT=$$@ ECO_EDITS="$(strip $(4) $(5))" \
+	  ECO_PARENT_SPEF=$(2)/final.spef ECO_REPORTS=$$(@D)/reports \
+	  FLOW_BUILD=$$(@D) $(subst -threads $(FLOW_THREADS),-threads $(ROUTE_THREADS),$(FLOW_OPENROAD)) \
+	  flow/eco.tcl 2>&1 | tee $$(@D)/logs/eco.log; exit $$$${PIPESTATUS[0]}
+
+$(1)/final.odb $(1)/final.def $(1)/final.spef &: $(1)/finish.inputs
+	FLOW_BUILD=$$(@D) $(FLOW_OPENROAD) flow/finish.tcl 2>&1 | tee $$(@D)/logs/finish.log; exit $$$${PIPESTATUS[0]}
+endef
+
+# A revision whose first round leaves setup misses on its own extraction
+# gets a second round that repairs on those wires.
+ECO_SECOND_ROUND = dmu_coalesce
+eco_first = $(if $(filter $(1),$(ECO_SECOND_ROUND)),$(call eco_layout,$(1))/first,$(call eco_layout,$(1)))
+
+define eco_layout_revision
 # resynthesized netlist, for the patch and for equivalence
 $(call eco_layout,$(1))/synth.v: $(ECO_BUILD)/$(1)/.patched
 	$(MAKE) -C $(ECO_BUILD)/$(1) -f $(CURDIR)/flow/flow.mk FLOW_BUILD=flow FLOW_THREADS=$(ECO_THREADS) synth
 
-$(call eco_layout,$(1))/eco.inputs: $(call eco_layout_parent,$(1))/final.odb $(call eco_patch_edits,$(1)) FORCE
-	$$(call eco_digest,$$(FLOW_INPUTS_$(1)_eco))
-
-FLOW_INPUTS_$(1)_finish = $(call eco_layout,$(1))/eco.odb flow/finish.tcl $(FLOW_BACKEND_SHARED)
-
-$(call eco_layout,$(1))/finish.inputs: $(call eco_layout,$(1))/eco.odb FORCE
-	$$(call eco_digest,$$(FLOW_INPUTS_$(1)_finish))
-
-$(call eco_layout,$(1))/eco.odb: $(call eco_layout,$(1))/eco.inputs
-	mkdir -p $$(@D)/logs $$(@D)/reports
-	ECO_INPUT=$(call eco_layout_parent,$(1))/final.odb ECO_OUTPUT=$$@ \
-	  ECO_EDITS="$(call eco_patch_edits,$(1)) $(call eco_repair,$(1))" \
-	  ECO_PARENT_SPEF=$(call eco_layout_parent,$(1))/final.spef ECO_REPORTS=$$(@D)/reports \
-	  FLOW_BUILD=$$(@D) $(subst -threads $(FLOW_THREADS),-threads $(ROUTE_THREADS),$(FLOW_OPENROAD)) \
-	  flow/eco.tcl 2>&1 | tee $$(@D)/logs/eco.log; exit $$$${PIPESTATUS[0]}
-
-$(call eco_layout,$(1))/final.odb $(call eco_layout,$(1))/final.def &: $(call eco_layout,$(1))/finish.inputs
-	FLOW_BUILD=$$(@D) $(FLOW_OPENROAD) flow/finish.tcl 2>&1 | tee $$(@D)/logs/finish.log; exit $$$${PIPESTATUS[0]}
+$(call eco_round,$(call eco_first,$(1)),$(call eco_layout_parent,$(1)),$(1),$(call eco_patch_edits,$(1)),$(call eco_repair,$(1)))
+$(if $(filter $(1),$(ECO_SECOND_ROUND)),$(call eco_round,$(call eco_layout,$(1)),$(call eco_first,$(1)),$(1)_second,,eco/revision_repair.tcl))
 
 $(call eco_layout,$(1))/final.gds: $(call eco_layout,$(1))/final.def $(FLOW_PLATFORM)/KLayout/asap7.lyt
 	$(call flow_klayout_tech,$(call eco_layout,$(1)))

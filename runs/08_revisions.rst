@@ -76,3 +76,39 @@ ready outputs. The own checks passed on the revision (floorplan and scan,
 SLVT share, share of changed instances, apply loop, scan shift through
 6,259 flops, four-state) except ``make skew``, whose figures are the
 frozen base's.
+
+``dmu_coalesce``
+----------------
+
+Coalescing is patched into ``dmu_overrun``'s routed database. The patch
+script found 64 changed points in the apply window. Copying each point's
+cone would have added 2,613 cells, because one changed signal feeds 484
+window inputs, so the script first replaced 16 of the database's nets by
+the revision's (two rounds) and then copied the 55 points that still
+differed:
+
+.. code-block:: text
+
+   8505 functional points, 3029 differ in structure, 0 new registers, 0 registers gone
+   rectification round 1: 9 nets replaced, 566 changed points before, 55 after
+   rectification round 2: 7 nets replaced, 55 changed points before, 49 after
+   cells added: 146, with the reused spares 0.36% of 48115 instances
+   spares reused: 27
+
+The first ECO repaired on the parent's extraction, as for the overrun
+flag. The new cones had no parasitics there, the repair read every path
+met, and sign-off found the window 176 ps short at SS on 1,001 endpoints
+and the ``rx3_up`` output 194 ps short. Coalescing is therefore repaired
+on estimated wires for every net (``eco/coalesce_repair.tcl``), which
+read -250.2 ps before repair and +21.0 ps after, with 54 cells resized and
+6 buffers added. Routed, that round still missed by 28.0 ps on 8 window
+endpoints (sign-off, SS), while equivalence, the frozen table and every
+other check before the run was stopped passed:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.027983 ns (at least 0), g_port[4].u_port.held$_SDFFE_PN0P_/QN to u_apply.valid_q[0]$_SDFF_PN0_/D; 8 of 13680 endpoints miss, by 0.06218 ns in all
+
+A second round now repairs on the first round's own extraction, by
+sizing alone (``eco/revision_repair.tcl``). It read -28.0 ps, resized
+3 cells, read +1.1 ps after, and routed 11 nets again.
