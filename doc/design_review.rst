@@ -89,7 +89,7 @@ run records). A second review added the cases S1 to S4.
      - medium
      - ``err_irq`` is an ``aclk`` register fed by the ``clk`` sticky bits.
      - Functional-mode timing of ``err_irq``; bench run ``test=regs``.
-     - Passes: ``err_irq`` meets its output budget with 636.0 ps to spare at SS and its hold with 53.6 ps at FF (sign-off run).
+     - Passes: ``err_irq`` meets its output budget with 632.1 ps to spare at SS (run 07) and its hold with 53.6 ps at FF (run 05).
    * - R9
      - An overrun change built on the coalescing database depends on an
        approval that may not come, and counting each change against its
@@ -98,7 +98,7 @@ run records). A second review added the cases S1 to S4.
      - Overrun from the base, coalescing from the overrun database, both
        counted against the base.
      - Sign-off of each revision against the base (later).
-     - Not run yet: the revisions come after this sign-off.
+     - Passes: ``dmu_overrun`` adds or moves 0.04% and ``dmu_coalesce``, built on it, 0.36% of the base's instances, each counted whole against the base's final database, and both give SIGNOFF PASS (run 08).
    * - R10
      - Fed at one point per bump 40 um apart, the bank row and the receive
        buffers drop about 5 and 6% against 3%.

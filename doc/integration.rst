@@ -361,6 +361,13 @@ one-cycle apply loop and the commit target of 110 clocks must still hold.
 The revision is delivered apart from ``dmu_overrun`` because it depends
 on approval of last-writer semantics.
 
+Its ECO (run 08) starts from ``dmu_overrun``'s routed database and took
+two rounds. Against the base it adds 171 cells, removes 107, resizes 56
+and moves 2 (0.36% of the base's instances), with no new flop. It gives
+SIGNOFF PASS with setup +0.6 ps at SS on an apply lane path and hold
++4.1 ps at FF, and its apply loop keeps +37.4 ps at SS. Pins, pin order,
+outline and clock tree are those of the base.
+
 Estimates and unchecked items
 -----------------------------
 

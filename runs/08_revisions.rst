@@ -112,3 +112,67 @@ other check before the run was stopped passed:
 A second round now repairs on the first round's own extraction, by
 sizing alone (``eco/revision_repair.tcl``). It read -28.0 ps, resized
 3 cells, read +1.1 ps after, and routed 11 nets again.
+Its route ended clean after three passes (180 faults after the first),
+where the first round's took seven (1,516 after the first).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base (run 07)
+     - ``dmu_coalesce``, first round
+     - ``dmu_coalesce``, second round
+   * - Sign-off verdict
+     - SIGNOFF PASS
+     - setup missed (run stopped)
+     - SIGNOFF PASS
+   * - Setup slack at SS (ps)
+     - +13.4
+     - -28.0 (8 endpoints)
+     - +0.6 (``entry_q[130]`` to ``lane_bank[9]``)
+   * - Hold slack at FF (ps)
+     - +0.9
+     - +4.1 (flow)
+     - +4.1
+   * - Cells added, removed, resized, moved against the base
+     -
+     -
+     - 171, 107, 56, 2
+   * - Share of the base's instances added or moved
+     -
+     -
+     - 0.36% (limit 1%)
+   * - Nets rerouted against the base
+     -
+     -
+     - 690
+   * - Apply loop at SS (ps)
+     - +111.0
+     - not measured
+     - +37.4
+   * - Synthesized cells
+     - 41,052
+     -
+     - 41,265
+
+The ECO repaired on the parent's extraction read -149.5 ps on the apply
+loop. The own checks of the second round passed
+(floorplan and scan, SLVT share 7.1%, share of changed instances, apply
+loop, scan shift, four-state) except ``make skew``, whose figures are the
+frozen base's. Coalescing used 73.6 ps of the apply loop, within the
+150 ps that the plan reserves, and the 8 window paths that the first
+round missed needed only sizing on the routed wires.
+
+The second round was run by hand with the commands that the make rules
+of commit b870926 give, writing into a side folder that was then copied
+over the revision's flow folder. The make rules now keep the first round
+in ``flow/first``, and ``make -n`` plans no stage for either revision.
+
+Hand-off
+--------
+
+``make handoff`` wrote the views of the three levels from their final
+databases and read them back. The comparison of levels found the LEF
+pins of ``dmu_overrun`` and ``dmu_coalesce`` equal to the base's in
+name, direction, layer and shape, and their pin order files equal to the
+base's.

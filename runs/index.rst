@@ -121,3 +121,21 @@ Runs
      - 0 (24.49% of resources used)
      - 0 (router); deck passes
      - 13,754
+   * - 08 ``dmu_overrun`` ECO (recorded)
+     - 3513db1
+     - ECO on run 07's database, GDS, whole sign-off: SIGNOFF PASS
+     - +3.3 (sign-off, SS)
+     - 0
+     - +4.1 (sign-off, FF)
+     - 
+     - 0 (router); deck passes
+     - 13,755
+   * - 08 ``dmu_coalesce`` ECO, second round (recorded)
+     - b870926
+     - two ECO rounds on ``dmu_overrun``'s database, GDS, whole sign-off: SIGNOFF PASS
+     - +0.6 (sign-off, SS)
+     - 0
+     - +4.1 (sign-off, FF)
+     - 
+     - 0 (router); deck passes
+     - 13,765

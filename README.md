@@ -76,10 +76,20 @@ LVS deck. The SRAMs are timed with typical-only views.
 The late changes are built as two revisions, `dmu_overrun` (an overrun
 flag ORed into `err_irq`) and `dmu_coalesce` (`dmu_overrun` plus
 coalescing), each as patches in eco/ applied to a copy and as a scripted
-ECO on the routed base. Their specification, RTL, model and bench pass
-on the patched copies, and CI runs their bench. Neither revision is
-signed off yet, the hand-off views of the three levels have not been
-written from their routed databases, and no release has been made.
+ECO on the routed base of run 07, with the base's outline, pins and clock
+tree (run 08). Both give SIGNOFF PASS, and both inherit the base's skew
+miss. Coalescing took two ECO rounds. It used 73.6 ps of the apply
+loop, within the plan's 150 ps reserve, and the loop keeps +37.4 ps at SS
+(`make apply-loop` on the routed revision). The hand-off views of all three levels are written by
+`make handoff`, and their LEF pins and pin order compare equal. No
+release has been made and no tag set, because the base is not signed
+off.
+
+| Level | Sign-off | Setup SS / hold FF (ps) | Added, moved (share) | Own checks |
+|---|---|---|---|---|
+| `dmu` (run 07) | SIGNOFF PASS | +13.4 / +0.9 | | all pass but skew |
+| `dmu_overrun` (run 08) | SIGNOFF PASS | +3.3 / +4.1 | 19, 0 (0.04%) | all pass but skew |
+| `dmu_coalesce` (run 08) | SIGNOFF PASS | +0.6 / +4.1 | 171, 2 (0.36%) | all pass but skew; apply loop +37.4 ps |
 
 ## Building and testing
 
