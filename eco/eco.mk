@@ -42,7 +42,7 @@ $(ECO_BUILD)/$(1)/.patched: $(if $(filter base,$(ECO_PARENT_$(1))),$(ECO_BASE_FI
 eco-tree-$(1): $(ECO_BUILD)/$(1)/.patched
 
 # Sign-off runs from inside the copy, on its own design.json. The lock
-# check has no ../shared/lock there, so it reports N/A.
+# check finds no locked limits beside the copy there, so it reports N/A.
 eco-bench-$(1): $(ECO_BUILD)/$(1)/.patched
 	cd $(ECO_BUILD)/$(1) && signoff run signoff/dmu.toml --only lock,design,bench,mutants,coverage \
 	  -j $(ECO_JOBS) --out build/signoff-runs/bench
