@@ -67,7 +67,8 @@ to 20 ps away (run 07). A second trim on the routed wires was tried and
 stopped, because one buffer ahead of a gate (30 ps at SS) is too coarse
 a step. Hold buffers also still sit on the unbranched input trunks of
 168 read and write ports (235 cells), which the long paths share. The
-apply loop keeps 111 ps of the 150 ps reserved for coalescing.
+base's apply loop has 111 ps of slack, under the 150 ps that the plan
+reserves for coalescing, though coalescing used only 73.6 ps of it.
 
 The antenna check has nothing to judge, because the kit has no antenna
 rules, and the LVS check traces metal to pins, because the kit has no
