@@ -53,7 +53,7 @@ $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/route.inputs
 # Repair the last violations on the routed database, as an ECO: unchanged
 # cells stay in place and only the nets of new and changed cells are routed
 # again.
-FLOW_INPUTS_eco = $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/route.spef flow/eco.tcl flow/eco_repair.tcl $(FLOW_BACKEND_SHARED)
+FLOW_INPUTS_eco = $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/route.spef flow/eco.tcl flow/eco_repair.tcl flow/clock_trim.tcl $(FLOW_BACKEND_SHARED)
 
 $(FLOW_BUILD)/eco.inputs: $(FLOW_BUILD)/route.odb FORCE
 	$(flow_digest)

@@ -73,10 +73,29 @@ foreach inst $locked {
 }
 check_placement -verbose
 
+# A master's outline and pin shapes, which flavours of one cell share
+proc footprint {master_name} {
+    set master [[ord::get_db] findMaster $master_name]
+    set shape [list [$master getWidth] [$master getHeight]]
+    foreach mterm [$master getMTerms] {
+        lappend shape [$mterm getName]
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                lappend shape [[$box getTechLayer] getName] \
+                    [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+            }
+        }
+    }
+    return $shape
+}
+
 # Count what changed
+# A cell that took another flavour in place keeps its pins, so its nets
+# keep their wires.
 set states_after [instance_states]
 set added 0
 set changed 0
+set swapped 0
 set moved 0
 set removed 0
 set touched {}
@@ -87,7 +106,10 @@ dict for {name state} $states_after {
         continue
     }
     set old [dict get $states_before $name]
-    if {[lindex $old 0] ne [lindex $state 0]} {
+    if {[lindex $old 0] ne [lindex $state 0] && [lrange $old 1 end] eq [lrange $state 1 end]
+        && [footprint [lindex $old 0]] eq [footprint [lindex $state 0]]} {
+        incr swapped
+    } elseif {[lindex $old 0] ne [lindex $state 0]} {
         incr changed
         lappend touched $name
     } elseif {$old ne $state} {
@@ -100,7 +122,7 @@ dict for {name state} $states_before {
         incr removed
     }
 }
-puts "ECO instances: $added added, $changed resized, $moved moved, $removed removed"
+puts "ECO instances: $added added, $changed resized, $swapped swapped in place, $moved moved, $removed removed"
 
 # Nets whose pins changed, or that reach a new, resized or moved cell
 set pins_after [net_pins]
@@ -129,7 +151,7 @@ foreach name [dict keys $reroute] {
 }
 puts "ECO nets to reroute: [dict size $reroute]"
 set report [open $eco_reports/eco_changes.txt w]
-puts $report "instances added $added resized $changed moved $moved removed $removed"
+puts $report "instances added $added resized $changed swapped $swapped moved $moved removed $removed"
 puts $report "nets rerouted [dict size $reroute]"
 foreach name [lsort [dict keys $reroute]] {
     puts $report "net $name"

@@ -8,6 +8,9 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
+# Finish the clock trims on the routed wires
+source flow/clock_trim.tcl
+
 # Repair setup by sizing, then hold
 # The hold margin covers the gap between this extraction and sign-off's.
 repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal -skip_buffering
