@@ -265,6 +265,20 @@ tree is built, each gate is trimmed to the free registers' mean at SS: a
 late gate moves up one level of its tree, and an early one gets BUFx4
 cells ahead of its clock pin (about 26 ps each at SS), in two passes.
 
+Those trims and the ``aclk`` balance are set on estimated wires, and the
+routed tree lands up to 20 ps away from them. The ECO stage finishes them
+on the routed wires, timed with the extracted parasitics of both corners.
+A cell's L, R and SL flavours share its footprint and pins, so a flavour
+swap changes a delay without moving a wire. Each gated branch outside 60%
+of its budget has three knobs: its clock gate (R as synthesized; L is
+about 10 ps faster at SS and 3 ps at FF, SL about 15 and 5), the buffers
+of its own tree below the gate, and the trim buffers that feed it alone.
+``aclk`` has its balance chain, whose first N buffers may take another
+flavour, and its own tree. Each knob's settings are timed one at a time,
+every combination is predicted from their sum, and the three best
+predictions are timed again; the one with the smallest share of the
+budgets wins, with one hundredth of a share charged for each swap.
+
 Skew budget
 ~~~~~~~~~~~
 

@@ -24,8 +24,8 @@ $(NETLIST_V): $(NETLIST_DB) scripts/write_netlist.tcl
 	mv $@.new $@
 
 # Cell models from the slow-corner Liberty. Yosys finds no function for the
-# clock gates and latches and leaves them out. tb/icg_model.v covers ICGx1,
-# and any other missing cell stops the compile.
+# clock gates and latches and leaves them out. tb/icg_model.v covers ICGx1
+# in its three flavours, and any other missing cell stops the compile.
 $(NETLIST_CELLS): $(NETLIST_LIBS)
 	mkdir -p $(NETLIST_BUILD)
 	yosys -q -l $(NETLIST_BUILD)/cells.log \
