@@ -32,18 +32,25 @@ class Netlist:
                     self.loads.setdefault(net, []).append((name, pin))
 
     def next_link(self, net):
-        """The scan flop fed by a net, through buffers."""
-        for _ in range(16):
-            loads = self.loads.get(net, [])
-            flops = [name for name, pin in loads if pin == "SI"]
-            if len(flops) == 1:
-                return flops[0]
-            buffers = [name for name, pin in loads
-                       if pin == "A" and re.match(r"(BUF|HB)", self.instances[name][0])]
-            if len(buffers) != 1:
-                return None
-            net = self.instances[buffers[0]][1]["Y"]
-        return None
+        """The scan flop fed by a net, through the buffer tree below it.
+
+        Repair may buffer a flop's output into a tree that serves the scan
+        link and functional loads alike, so every buffer is followed, and
+        the link is the one scan input found below the net."""
+        flops = []
+        pending = [net]
+        seen = set()
+        while pending and len(seen) < 64:
+            net = pending.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            for name, pin in self.loads.get(net, []):
+                if pin == "SI":
+                    flops.append(name)
+                elif pin == "A" and re.match(r"(BUF|HB)", self.instances[name][0]):
+                    pending.append(self.instances[name][1]["Y"])
+        return flops[0] if len(flops) == 1 else None
 
     def chain(self, index):
         """Scan flops of one chain, from scan_in to scan_out."""
