@@ -89,7 +89,7 @@ run records). A second review added the cases S1 to S4.
      - medium
      - ``err_irq`` is an ``aclk`` register fed by the ``clk`` sticky bits.
      - Functional-mode timing of ``err_irq``; bench run ``test=regs``.
-     - Passes: ``err_irq`` meets its output budget with 632.1 ps to spare at SS (run 07) and its hold with 53.6 ps at FF (run 05).
+     - Passes: ``err_irq`` meets its output budget with 632.5 ps to spare at SS (run 09) and its hold with 53.6 ps at FF (run 05).
    * - R9
      - An overrun change built on the coalescing database depends on an
        approval that may not come, and counting each change against its
@@ -107,7 +107,7 @@ run records). A second review added the cases S1 to S4.
        macro rows, and an early drop analysis at the floorplan.
      - Early drop analysis at the floorplan (run 02: 0.84% with macro
        power alone); sign-off ``ir`` later.
-     - Passes: static drop 1.06% against 3% (run 07, sign-off ``ir``).
+     - Passes: static drop 1.06% against 3% (run 09, sign-off ``ir``).
    * - R11
      - The bank row needs 239 to 247 um and fits the outline only for a
        certain average cell size. 17 or 18 banks do not fit one row.
@@ -116,7 +116,7 @@ run records). A second review added the cases S1 to S4.
        short second row.
      - Floorplan check in CI (``scripts/check_floorplan.py``), which
        places the 16 banks in one row with 11.556 um channels (run 02).
-     - Passes: the floorplan check reads 16 banks in one row on the final database (run 07).
+     - Passes: the floorplan check reads 16 banks in one row on the final database (run 09).
    * - R12
      - The size ceiling of 96,000 cells lets synthesis reach 144,000
        before the size check fails.
@@ -125,7 +125,7 @@ run records). A second review added the cases S1 to S4.
        count at the first synthesis and the bank count.
      - Cell count of the first synthesis (run 01: 41,073 cells with 16
        banks).
-     - Holds: the synthesis of run 07 has 41,052 cells as sign-off counts them.
+     - Holds: the synthesis of run 09 has 41,052 cells as sign-off counts them.
    * - S1
      - The source ID, as configuration, would be in force only from the
        first commit opening, so writes before it carry the reset ID.
@@ -142,7 +142,7 @@ run records). A second review added the cases S1 to S4.
        constraints add it to the uncertainty of every path between the
        two clocks, and chip integration checks it.
      - Functional-mode timing at both corners.
-     - Passes: every path between the clocks meets setup and hold at SS, TT and FF with the 20 ps in its uncertainty (run 07, sign-off ``slack``). The mean offset between the two trees, +24.9 ps at SS and +16.5 ps at FF, misses the plan's skew budget of 15 ps and is listed under ``skew``.
+     - Passes: every path between the clocks meets setup and hold at SS, TT and FF with the 20 ps in its uncertainty (run 09, sign-off ``slack``), and the mean offset between the two trees, -6.0 ps at SS and +9.8 ps at FF, lies within the plan's skew budget of 15 ps (run 09, ``make skew``).
    * - S3
      - A core reset of one chip loses its log and queues, so the other
        chips wait for its end record or apply its later writes a cycle

@@ -8,10 +8,9 @@ outline, pins and clock tree: the base ``dmu`` and its two revisions
 ``dmu_overrun`` and ``dmu_coalesce``. You place one level on the chip,
 with the views of that level's hand-off folder.
 
-The base gives SIGNOFF PASS in its recorded sign-off run (run 07 of the
-run records, in ``runs/signoff.csv``), but it is not signed off, because
-the project's own clock skew check fails (see Estimates and unchecked
-items). Every figure below comes from that run unless another run is
+The base gives SIGNOFF PASS in its recorded sign-off run (run 09 of the
+run records, in ``runs/signoff.csv``), and the project's own checks pass
+on it. Every figure below comes from that run unless another run is
 named.
 
 Clocks
@@ -39,8 +38,8 @@ bring them to those pins with at most 20 ps of skew between them at every
 corner. The block has no synchronizer between them. Its constraints add
 the 20 ps to the uncertainty of every path between the two clocks, so
 such a path is timed with 48 ps of setup and 28 ps of hold uncertainty
-(28 and 8 ps within one clock). The hold miss that stays open is on these
-paths, with the full 20 ps already counted.
+(28 and 8 ps within one clock). Every such path meets setup and hold at
+SS, TT and FF with the full 20 ps counted.
 
 Port budgets count from the mean clock arrival at the block's registers.
 Your tree should therefore clock your own port registers at that arrival,
@@ -55,17 +54,17 @@ clock pins are on the west edge, where the block's trees start.
      - TT
      - FF
    * - ``clk``
-     - 328 ps
+     - 329 ps
      - 243 ps
-     - 195 ps
+     - 196 ps
    * - ``aclk``
-     - 354 ps
-     - 263 ps
-     - 212 ps
+     - 325 ps
+     - 249 ps
+     - 206 ps
 
-The registers on port paths of ``clk`` lie within 17.0 ps of the mean
+The registers on port paths of ``clk`` lie within 16.2 ps of the mean
 arrival at SS (the sign-off limit is 5% of the period, 47.2 ps), and the
-slew at the clock pins is at most 37.4 ps (limit 60 ps). The arrival
+slew at the clock pins is at most 37.3 ps (limit 60 ps). The arrival
 figures are those of the sign-off report of the run. The Liberty models
 include the insertion delay in their arcs.
 
@@ -177,7 +176,7 @@ the block's drop was computed for that feed.
 
 The block's share of the static drop is the specification's 3% of the
 supply on each rail, from the feed points to its cells. The sign-off run
-measured 0.99% on ``VDD`` and 1.06% on ``VSS`` with the workload's
+measured 0.98% on ``VDD`` and 1.06% on ``VSS`` with the workload's
 activity at TT, where the block draws 161.7 mW, 145.2 mW of it in the
 SRAMs. The drop of your grid up to the feed points adds to the block's,
 so your own budget must leave the block its 3%.

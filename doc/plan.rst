@@ -459,9 +459,11 @@ the changed nets, and fill follows.
 
 The clock tree is frozen. A new flop becomes a scan flop on the nearest
 existing ``clk`` leaf net and splits the chain link that adds the least
-wire. Each revision may add or move at most 1% of the base's 48,105
-instances, counted whole against the base and without fill, decap and
-tap cells. The ECO takes out the fill and decap cells and places them
+wire. Each revision may add or move at most 1% of the base's instances
+(48,097 in run 09), counted whole against the base and without fill,
+decap and tap cells. The sign-off goal divides by run 07's count of
+48,105, which reads the share 0.02% of itself low; the own share check
+counts the base's final database. The ECO takes out the fill and decap cells and places them
 again after the route.
 
 Constraints

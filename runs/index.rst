@@ -139,3 +139,21 @@ Runs
      - 
      - 0 (router); deck passes
      - 13,765
+   * - 09 closing run from a clean clone, clock trim on the routed wires (recorded)
+     - cb140a3
+     - GDS, whole sign-off: SIGNOFF PASS; every own check passes; ``--release`` passes
+     - +13.4 (sign-off, SS)
+     - 0
+     - +2.4 (sign-off, FF)
+     - 0 (24.49% of resources used)
+     - 0 (router); deck passes
+     - 13,753
+   * - 09 ``dmu_overrun`` ECO (recorded)
+     - cb140a3
+     - ECO on run 09's database, GDS, whole sign-off: SIGNOFF PASS; ``--release`` passes
+     - +2.4 (sign-off, SS)
+     - 0
+     - +4.1 (sign-off, FF)
+     - 
+     - 0 (router); deck passes
+     - 13,754

@@ -3,37 +3,37 @@ dmu,bench_apply_rate,4
 dmu,bench_commit_clocks,73
 dmu,bench_read_latency,5
 dmu,bench_read_rate,16
-dmu,cell_area_um2,6582.61
+dmu,cell_area_um2,6582.02
 dmu,core_area_um2,27207.4
 dmu,die_area_um2,28742.4
 dmu,excepted_endpoints,5176
 dmu,exceptions,7
-dmu,hold_slack_ns,0.000937
+dmu,hold_slack_ns,0.002354
 dmu,max_delays_ns,12.829
 dmu,period_ns,0.943
-dmu,power_mw,161.636
-dmu,setup_slack_ns,0.01339
+dmu,power_mw,161.669
+dmu,setup_slack_ns,0.013359
 dmu,synth_cells,41052
 dmu,timed_endpoints,28708
-dmu,wire_length_um,451099
+dmu,wire_length_um,451046
 dmu_overrun,bench_apply_rate,4
 dmu_overrun,bench_commit_clocks,73
 dmu_overrun,bench_read_latency,5
 dmu_overrun,bench_read_rate,16
-dmu_overrun,cell_area_um2,6583.76
+dmu_overrun,cell_area_um2,6583.32
 dmu_overrun,core_area_um2,27207.4
 dmu_overrun,die_area_um2,28742.4
-dmu_overrun,eco_share_pct,0.0394969
+dmu_overrun,eco_share_pct,0.0436545
 dmu_overrun,excepted_endpoints,5180
 dmu_overrun,exceptions,7
-dmu_overrun,hold_slack_ns,0.00408
+dmu_overrun,hold_slack_ns,0.0041
 dmu_overrun,max_delays_ns,12.829
 dmu_overrun,period_ns,0.943
-dmu_overrun,power_mw,161.639
-dmu_overrun,setup_slack_ns,0.003293
+dmu_overrun,power_mw,161.672
+dmu_overrun,setup_slack_ns,0.002429
 dmu_overrun,synth_cells,41013
 dmu_overrun,timed_endpoints,28716
-dmu_overrun,wire_length_um,451515
+dmu_overrun,wire_length_um,451456
 dmu_coalesce,bench_apply_rate,4
 dmu_coalesce,bench_commit_clocks,73
 dmu_coalesce,bench_read_latency,5

@@ -11,14 +11,17 @@ a clock. The block is hardened flat as `dmu` in ASAP7 at 1.06 GHz
 
 <img src="runs/routed.png" width="560" alt="Routed dmu: bank row along the north edge, receive buffers at the south-east corner, write log at the south-west, pins on the south and west edges">
 
-The block is **not signed off**, because one of the project's own checks
-fails. One `make signoff` on a clean clone of commit d15f4ff, with
-`build/` linked to an empty folder, rebuilt the block to GDS and gave
-SIGNOFF PASS for `dmu` (28 checks pass, the rest not applicable), and
-every own check passed but the clock skew check, which stays open in
-signoff/pending. Every figure below comes from that run (run 07 of the
-run records, recorded in runs/signoff.csv), on the RTL of commit 8717f47,
-which is frozen.
+**The base `dmu` and `dmu_overrun` are signed off; `dmu_coalesce` is
+being rebuilt on the new base.** One `make signoff` on a clean clone of
+commit cb140a3, with `build/` linked to an empty folder, rebuilt the base
+`dmu` to GDS and gave SIGNOFF PASS, then built `dmu_overrun` as an ECO on
+that routed base and gave SIGNOFF PASS, and the project's own checks
+passed at both levels. `signoff run --release` then passed for both. The
+same command is building `dmu_coalesce`; until it lands, that revision's
+figures are run 08's, on the run 07 base. Every figure below comes from that run (run 09 of the run
+records, recorded in runs/signoff.csv), on the RTL of commit 8717f47,
+which is frozen. The table is the base's; the revisions follow under
+Status.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -26,21 +29,21 @@ which is frozen.
 | Read latency, no conflict | at most 5 clocks | 5 | sign-off bench `test=workload` |
 | Apply rate in a commit | 4 records a clock | 4.00 | sign-off bench `test=workload` |
 | Commit of 256 random writes | within 110 clocks of the last arrival | 73 | sign-off bench `test=workload` |
-| Setup at SS, 5% OCV, 28 ps uncertainty | slack not negative | +13.4 ps (SS), +134.7 ps (TT), +181.5 ps (FF) | sign-off |
-| Hold at SS and FF, 8 ps uncertainty | slack not negative | +16.9 ps (SS), +0.9 ps (FF) | sign-off |
-| Port budgets, skew at port registers | 380, 470, 500 and 940 ps; 5% of the period | met, worst read port input +38.4 ps; 17.0 ps of skew at `clk` port registers (limit 47.2) | sign-off |
-| Clock skew budget (plan, Clocks) | gated branches within 13 ps (SS) and 8 ps (FF) of the free registers, `aclk` within 15 ps of `clk` | **missed**: branches -15.9 to +19.1 ps (SS) and -12.3 to +10.7 ps (FF); `aclk` +24.9 ps (SS), +16.5 ps (FF) | `make skew` |
-| Slew | 320 ps (Liberty) | worst 310.4 ps at SS; clock pins 37.4 ps (limit 60) | sign-off |
-| Apply loop slack | not negative; 150 ps kept for coalescing | +111.0 ps at SS on the routed wires, so 39 ps of the reserve is missing | `make apply-loop` |
+| Setup at SS, 5% OCV, 28 ps uncertainty | slack not negative | +13.4 ps (SS), +133.8 ps (TT), +181.7 ps (FF) | sign-off |
+| Hold at SS, TT and FF, 8 ps uncertainty | slack not negative | +8.1 ps (SS), +6.9 ps (TT), +2.4 ps (FF) | sign-off |
+| Port budgets, skew at port registers | 380, 470, 500 and 940 ps; 5% of the period | met, worst read port input +37.8 ps; 16.2 ps of skew at `clk` port registers (limit 47.2) | sign-off |
+| Clock skew budget (plan, Clocks) | gated branches within 13 ps (SS) and 8 ps (FF) of the free registers, `aclk` within 15 ps of `clk` | branches -7.8 to +8.7 ps (SS) and -6.5 to +6.1 ps (FF); `aclk` -6.0 ps (SS), +9.8 ps (FF) | `make skew` |
+| Slew | 320 ps (Liberty) | worst 310.5 ps at SS; clock pins 37.3 ps (limit 60) | sign-off |
+| Apply loop slack | not negative; 150 ps kept for coalescing | +121.2 ps at SS on the routed wires, so 29 ps of the reserve is missing | `make apply-loop` |
 | Outline | 239.76 x 119.88 um, fixed at RTL freeze | 239.76 x 119.88 um, 28,742 um2 | sign-off goals, floorplan check |
-| SLVT share | at most 35% of cells | 6.9% | `scripts/check_vt_share.py` |
+| SLVT share | at most 35% of cells | 7.1% | `scripts/check_vt_share.py` |
 | Static IR drop | at most 3% per rail | 0.98% (VDD), 1.06% (VSS) | sign-off |
 | Signal layers | M1 to M7, M8 and M9 for power | signals on M1 to M7, supplies up to M9 | sign-off, floorplan check |
 | DRC, LVS | no class of error beyond a stock block's | pass | sign-off |
 | Scan shift | every chain at the `scan_shift` clock | 8 chains, 6,257 flops pass | `make scan-shift` |
 | Four-state | no control output unknown after reset | 58 outputs known | `make four-state` |
-| Cells | about 48,000 planned | 41,052 synthesized; 48,105 placed and routed (fill and taps left out) | sign-off, database count |
-| Power | none given | 161.6 mW at TT on the workload, 145.2 mW of it the SRAMs' | sign-off |
+| Cells | about 48,000 planned | 41,052 synthesized; 48,076 placed and routed (fill and taps left out) | sign-off |
+| Power | none given | 161.7 mW at TT on the workload, 145.2 mW of it the SRAMs' | sign-off |
 
 The bench figures come from the bench runs of the whole sign-off run.
 Paths through the SRAMs are timed with their typical-only views, and
@@ -54,43 +57,48 @@ the full RTL, the reference model and the self-checking bench (eleven
 runs, coverage 99.2% of lines and 97.6% of branches, mutants 96.7% and
 100%), constraints for both modes, and the team's own stages from
 floorplan through routing, the ECO stage, fill and GDS. Each stage reruns
-when the content of its own inputs changes.
+when the content of its own inputs changes. signoff/pending is empty.
 
 The RTL is frozen at commit 8717f47, and the outline is fixed in the plan
 (Floorplan). The block is flat, so there is no hierarchy to time flat,
 and the sign-off check of levels has nothing to judge.
 
-Open, in signoff/pending under `skew`: the clock skew budget that the
-plan derives. The clock gates and the `aclk` balance are trimmed on
-estimated wires after the tree is built, and the routed tree lands up
-to 20 ps away (run 07). A second trim on the routed wires was tried and
-stopped, because one buffer ahead of a gate (30 ps at SS) is too coarse
-a step. Hold buffers also still sit on the unbranched input trunks of
-168 read and write ports (235 cells), which the long paths share. The
-base's apply loop has 111 ps of slack, under the 150 ps that the plan
-reserves for coalescing, though coalescing used only 73.6 ps of it.
+The clock gates and the `aclk` balance are set on estimated wires when
+the tree is built, and the ECO stage finishes them on the routed wires by
+swapping cells between their L, R and SL flavours, which share footprint
+and pins, so no wire moves (plan, Clocks). That brought the skew check
+from a miss in run 07 (gated branches up to 19.1 ps from the free
+registers at SS, `aclk` 24.9 ps after `clk`) to a pass (runs/09_closing.rst).
 
-The antenna check has nothing to judge, because the kit has no antenna
-rules, and the LVS check traces metal to pins, because the kit has no
-LVS deck. The SRAMs are timed with typical-only views.
+Still open, with their figures:
+
+* Hold buffers sit on the unbranched input trunks of 168 read and write
+  ports (235 cells, run 07's stages, which run 09 repeats up to the ECO
+  stage), where the long paths share them. Every load of such a port needs
+  the delay. The read ports keep +37.8 ps of setup at SS.
+* The base's apply loop has 121.2 ps of slack, under the 150 ps that the
+  plan reserves for coalescing; in run 08 coalescing used 73.6 ps of the loop.
+* The antenna check has nothing to judge, because the kit has no antenna
+  rules, and the LVS check traces metal to pins, because the kit has no
+  LVS deck. The SRAMs are timed with typical-only views, and their power
+  is the specification's figure.
 
 The late changes are built as two revisions, `dmu_overrun` (an overrun
 flag ORed into `err_irq`) and `dmu_coalesce` (`dmu_overrun` plus
 coalescing), each as patches in eco/ applied to a copy and as a scripted
-ECO on the routed base of run 07, with the base's outline, pins and clock
-tree (run 08). Both give SIGNOFF PASS, and both inherit the base's skew
-miss. Coalescing took two ECO rounds. It used 73.6 ps of the apply
-loop, within the plan's 150 ps reserve, and the loop keeps +37.4 ps at SS
-(`make apply-loop` on the routed revision). The hand-off views of all three levels are written by
-`make handoff`, and their LEF pins and pin order compare equal. No
-release has been made and no tag set, because the base is not signed
-off.
+ECO on the routed base of run 09, with the base's outline, pins and clock
+tree. Coalescing takes two ECO rounds. The hand-off views of all three
+levels are written by `make handoff`, and their LEF pins and pin order
+compare equal.
 
-| Level | Sign-off | Setup SS / hold FF (ps) | Added, moved (share) | Own checks |
+| Level | Sign-off, release | Setup SS / hold FF (ps) | Added, moved (share) | Own checks |
 |---|---|---|---|---|
-| `dmu` (run 07) | SIGNOFF PASS | +13.4 / +0.9 | | all pass but skew |
-| `dmu_overrun` (run 08) | SIGNOFF PASS | +3.3 / +4.1 | 19, 0 (0.04%) | all pass but skew |
-| `dmu_coalesce` (run 08) | SIGNOFF PASS | +0.6 / +4.1 | 171, 2 (0.36%) | all pass but skew; apply loop +37.4 ps |
+| `dmu` | SIGNOFF PASS, release PASS | +13.4 / +2.4 | | all pass |
+| `dmu_overrun` | SIGNOFF PASS, release PASS | +2.4 / +4.1 | 21, 0 (0.04%) | all pass |
+| `dmu_coalesce` (run 08, on run 07's base) | SIGNOFF PASS | +0.6 / +4.1 | 171, 2 (0.36%) | all pass but skew (run 07's base); apply loop +37.4 ps |
+
+No release has been made and no tag set, because `dmu_coalesce` has not
+yet been rebuilt and signed off on the run 09 base.
 
 ## Building and testing
 
@@ -126,9 +134,10 @@ check, and `signoff run --early` on the placed database. Other targets:
 
 Every stage reruns only when the content of its own inputs changes, so
 a new checkout over a kept build folder rebuilds nothing. On this machine
-(15 cores, 47 GB) `make signoff` took 69 minutes from an empty build
-folder to GDS, 36 of them in detailed routing on 12 threads, and the
-sign-off run 12 minutes on 8 jobs. One detailed route takes up to 25 GB,
+(15 cores, 47 GB) `make signoff` took 79 minutes from an empty
+build folder to GDS (61 to the end of detailed routing on 12 threads, 15
+in the ECO stage), and the base's sign-off run 11 minutes on 8 jobs;
+`dmu_overrun` took 35 minutes more. One detailed route takes up to 25 GB,
 so two must not run side by side.
 
 ## Layout of the repository
