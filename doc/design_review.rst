@@ -98,7 +98,7 @@ run records). A second review added the cases S1 to S4.
      - Overrun from the base, coalescing from the overrun database, both
        counted against the base.
      - Sign-off of each revision against the base (later).
-     - Passes: ``dmu_overrun`` adds or moves 0.04% and ``dmu_coalesce``, built on it, 0.36% of the base's instances, each counted whole against the base's final database, and both give SIGNOFF PASS (run 08).
+     - Passes: ``dmu_overrun`` adds or moves 0.04% and ``dmu_coalesce``, built on it, 0.37% of the base's instances, each counted whole against the base's final database, and both give SIGNOFF PASS (run 09).
    * - R10
      - Fed at one point per bump 40 um apart, the bank row and the receive
        buffers drop about 5 and 6% against 3%.

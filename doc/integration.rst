@@ -320,9 +320,8 @@ level's pin order with its own abstract. ``make handoff-faults`` shows
 these checks failing on damaged views and on a pin order with two pins
 swapped.
 
-The base's views were written from the database and GDS that the recorded
-sign-off run judged. The revisions' views have not been written yet,
-because their routed databases do not yet exist.
+Each level's views were written from the database and GDS that its
+recorded sign-off run judged (run 09).
 
 Revisions
 ---------
@@ -342,13 +341,14 @@ A sticky AXI4-Lite status bit is set when ``cycle_start`` arrives before
 it must read the new bit too. The revision is built from the base
 database and stands alone.
 
-Its ECO (run 08) added 19 cells, reused 5 spare cells, removed 9 and
-moved none (0.04% of the base's 48,105 instances), and rerouted 84 nets.
-It gives SIGNOFF PASS with setup +3.3 ps at SS (the ``rx3_up`` output,
-which the patch's reset term loads) and hold +4.1 ps at FF. The two new
-flops join scan chain 3, which grows to 883 flops, and the scan shift simulation passes all 6,259 flops. Pins, pin order,
-outline and clock tree are those of the base, with the two new flops on
-existing ``clk`` leaf nets.
+Its ECO (run 09) added 21 cells, reused 5 spare cells, removed 9 and
+moved none (0.04% of the base's instances), and rerouted 80 nets. It
+gives SIGNOFF PASS with setup +2.4 ps at SS (the ``rx3_up`` output, which
+the patch's reset term loads) and hold +4.1 ps at FF. The two new flops
+join scan chain 3, which grows to 883 flops, and the scan shift
+simulation passes all 6,259 flops. Pins, pin order, outline and clock
+tree are those of the base, with the two new flops on existing ``clk``
+leaf nets.
 
 ``dmu_coalesce``
 ~~~~~~~~~~~~~~~~
@@ -360,11 +360,11 @@ one-cycle apply loop and the commit target of 110 clocks must still hold.
 The revision is delivered apart from ``dmu_overrun`` because it depends
 on approval of last-writer semantics.
 
-Its ECO (run 08) starts from ``dmu_overrun``'s routed database and took
-two rounds. Against the base it adds 171 cells, removes 107, resizes 56
-and moves 2 (0.36% of the base's instances), with no new flop. It gives
-SIGNOFF PASS with setup +0.6 ps at SS on an apply lane path and hold
-+4.1 ps at FF, and its apply loop keeps +37.4 ps at SS. Pins, pin order,
+Its ECO (run 09) starts from ``dmu_overrun``'s routed database and takes
+two rounds. Against the base it adds 176 cells, removes 107, resizes 60
+and moves 2 (0.37% of the base's instances), with no new flop. It gives
+SIGNOFF PASS with setup +0.8 ps at SS on an apply window path and hold
++4.1 ps at FF, and its apply loop keeps +13.5 ps at SS. Pins, pin order,
 outline and clock tree are those of the base.
 
 Estimates and unchecked items
@@ -383,10 +383,8 @@ Estimates and unchecked items
   judge, and the abstract carries no antenna values. Nets that cross the
   block's edge are not checked for antennas by the block.
 * The kit has no LVS deck, so the LVS check traces metal to pins.
-* The clock skew budget of the plan is missed and listed in
-  ``signoff/pending``: ``aclk`` reaches its registers 24.9 ps (SS) and
-  16.5 ps (FF) after ``clk``, against 15 ps, and some gated ``clk``
-  branches lie up to 19.1 ps from the free registers. Sign-off times
-  every path with these arrivals and passes, so the offset only narrows
-  the margin of the paths between the clocks inside the block. The
-  timing models include it in their arcs.
+* The clock skew budget of the plan is met on the routed wires (run 09,
+  ``make skew``): gated ``clk`` branches lie within 8.7 ps (SS) and 6.5 ps
+  (FF) of the free registers' mean, and ``aclk`` reaches its registers
+  6.0 ps before (SS) and 9.8 ps after (FF) ``clk``. The timing models
+  include these arrivals in their arcs.

@@ -5,8 +5,8 @@ Run 09 is one ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of
 commit cb140a3, with ``build/`` linked to an empty folder. It rebuilt the
 base from synthesis to GDS, ran the whole sign-off and the project's own
 checks, and then built, signed off and checked both revisions on that
-base. The sign-off command gave SIGNOFF PASS for ``dmu`` and ``dmu_overrun``,
-and every own check passed at both levels.
+base. The sign-off command gave SIGNOFF PASS for ``dmu``, ``dmu_overrun``
+and ``dmu_coalesce``, and every own check passed at each level.
 
 A first closing run of commit 2705186 (the same flow) gave the same
 SIGNOFF PASS and passing skew check for ``dmu``, but its scan-shift and
@@ -189,7 +189,7 @@ the parent's extraction read -24.5 ps of hold at FF and ended at +4.1 ps;
    * - Sign-off verdict
      - SIGNOFF PASS
      - SIGNOFF PASS
-     - running
+     - SIGNOFF PASS
    * - ``signoff run --release``
      - SIGNOFF PASS
      - SIGNOFF PASS
@@ -197,46 +197,62 @@ the parent's extraction read -24.5 ps of hold at FF and ended at +4.1 ps;
    * - Setup slack at SS (ps)
      - +13.4
      - +2.4 (output ``rx3_up``)
-     - running
+     - +0.8 (``g_port[4].u_port.held`` to ``u_apply.entry_q[13]``)
    * - Hold slack at FF (ps)
      - +2.4
      - +4.1
-     - running
+     - +4.1
    * - Cells added, removed, moved against the base
      -
      - 21, 9, 0
-     - running
+     - 176, 107, 2 (60 resized)
    * - Share of the base's instances added or moved (limit 1%)
      -
      - 0.04%
-     - running
+     - 0.37%
    * - Apply loop at SS (ps)
      - +121.2
      - +121.2
-     - running
+     - +13.5
    * - Skew check (branches SS, FF; ``aclk`` SS, FF)
      - -7.8..+8.7, -6.5..+6.1; -6.0, +9.8
      - pass; aclk -6.6, +9.4
-     - running
+     - pass; aclk -8.9, +8.1
    * - Scan shift
      - 6,257 flops
      - 6,259 flops
-     - running
+     - 6,259 flops
 
 The overrun flag's setup on ``rx3_up`` fell from +13.4 to +2.4 ps, as
 in run 08 (+3.3 ps), because the patch's event term takes the core
 reset, whose synchronizer output also gates the ready outputs. Its
 ``cycle_start`` input keeps +4.5 ps.
 
-``dmu_coalesce`` was still being built by the same command when this record was written.
+``dmu_coalesce``: the patch script changed the same 64 points as in run
+08 (16 nets replaced in two rectification rounds, 146 cells added, 27
+spares reused, 98 removed). The first ECO round repairs on estimated
+wires: -264.5 ps before, +20.2 ps after, with 153 cells added, 6 resized
+and 53 swapped in place; its route ended clean after four passes (1,525
+faults after the first). On its own extraction the first round read
+-33.9 ps (run 08: -28.0 ps at sign-off). The second round repaired on
+that extraction by sizing, to +2.4 ps, with 2 cells added, 1 resized and
+2 swapped, routed 8 nets again, and ended clean after four passes (193
+faults after the first). Both rounds ran from the make rules, end to end.
+Sign-off: SIGNOFF PASS (28 checks), setup +0.8 ps at SS.
 
-``signoff run --release`` passed for ``dmu`` and ``dmu_overrun``, each in its own folder
+Coalescing took the apply loop from +121.2 to +13.5 ps at SS, so it used
+107.7 ps of the 150 ps that the plan reserves (run 08: 73.6 ps on run
+07's base). The loop keeps a positive slack, but the margin left for
+later changes is 13.5 ps.
+
+``signoff run --release`` passed for ``dmu`` and ``dmu_overrun``, and ran for ``dmu_coalesce`` when this record was written, each in its own folder
 (the revisions inside their copies, ``-D flow=flow``). The lock check
 has nothing to compare inside the revision copies, which are not beside
 the project's locked files, and reads not applicable there; the base's
 run compared them. ``make check-faults`` ran as a whole on run 09's
 databases and every fault case was caught. ``make handoff`` wrote and
-read back the views of ``dmu`` and ``dmu_overrun``, and their LEF pins and pin order compare equal.
+read back the views of the three levels, and their LEF pins and pin order
+compare equal.
 
 The layout picture ``runs/routed.png`` is run 09's final database of the
 base, drawn by the finish stage.

@@ -157,3 +157,12 @@ Runs
      - 
      - 0 (router); deck passes
      - 13,754
+   * - 09 ``dmu_coalesce`` ECO, two rounds (recorded)
+     - cb140a3
+     - two ECO rounds on ``dmu_overrun``'s database, GDS, whole sign-off: SIGNOFF PASS
+     - +0.8 (sign-off, SS)
+     - 0
+     - +4.1 (sign-off, FF)
+     - 
+     - 0 (router); deck passes
+     - 13,764

@@ -16,6 +16,24 @@ dmu,setup_slack_ns,0.013359
 dmu,synth_cells,41052
 dmu,timed_endpoints,28708
 dmu,wire_length_um,451046
+dmu_coalesce,bench_apply_rate,4
+dmu_coalesce,bench_commit_clocks,73
+dmu_coalesce,bench_read_latency,5
+dmu_coalesce,bench_read_rate,16
+dmu_coalesce,cell_area_um2,6592.73
+dmu_coalesce,core_area_um2,27207.4
+dmu_coalesce,die_area_um2,28742.4
+dmu_coalesce,eco_share_pct,0.370024
+dmu_coalesce,excepted_endpoints,5180
+dmu_coalesce,exceptions,7
+dmu_coalesce,hold_slack_ns,0.0041
+dmu_coalesce,max_delays_ns,12.829
+dmu_coalesce,period_ns,0.943
+dmu_coalesce,power_mw,161.697
+dmu_coalesce,setup_slack_ns,0.000765
+dmu_coalesce,synth_cells,41265
+dmu_coalesce,timed_endpoints,28716
+dmu_coalesce,wire_length_um,454176
 dmu_overrun,bench_apply_rate,4
 dmu_overrun,bench_commit_clocks,73
 dmu_overrun,bench_read_latency,5
@@ -34,21 +52,3 @@ dmu_overrun,setup_slack_ns,0.002429
 dmu_overrun,synth_cells,41013
 dmu_overrun,timed_endpoints,28716
 dmu_overrun,wire_length_um,451456
-dmu_coalesce,bench_apply_rate,4
-dmu_coalesce,bench_commit_clocks,73
-dmu_coalesce,bench_read_latency,5
-dmu_coalesce,bench_read_rate,16
-dmu_coalesce,cell_area_um2,6593.19
-dmu_coalesce,core_area_um2,27207.4
-dmu_coalesce,die_area_um2,28742.4
-dmu_coalesce,eco_share_pct,0.35963
-dmu_coalesce,excepted_endpoints,5180
-dmu_coalesce,exceptions,7
-dmu_coalesce,hold_slack_ns,0.00408
-dmu_coalesce,max_delays_ns,12.829
-dmu_coalesce,period_ns,0.943
-dmu_coalesce,power_mw,161.663
-dmu_coalesce,setup_slack_ns,0.000585
-dmu_coalesce,synth_cells,41265
-dmu_coalesce,timed_endpoints,28716
-dmu_coalesce,wire_length_um,454234

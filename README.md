@@ -11,14 +11,13 @@ a clock. The block is hardened flat as `dmu` in ASAP7 at 1.06 GHz
 
 <img src="runs/routed.png" width="560" alt="Routed dmu: bank row along the north edge, receive buffers at the south-east corner, write log at the south-west, pins on the south and west edges">
 
-**The base `dmu` and `dmu_overrun` are signed off; `dmu_coalesce` is
-being rebuilt on the new base.** One `make signoff` on a clean clone of
-commit cb140a3, with `build/` linked to an empty folder, rebuilt the base
-`dmu` to GDS and gave SIGNOFF PASS, then built `dmu_overrun` as an ECO on
-that routed base and gave SIGNOFF PASS, and the project's own checks
-passed at both levels. `signoff run --release` then passed for both. The
-same command is building `dmu_coalesce`; until it lands, that revision's
-figures are run 08's, on the run 07 base. Every figure below comes from that run (run 09 of the run
+**All three levels are signed off.** One `make signoff` on
+a clean clone of commit cb140a3, with `build/` linked to an empty
+folder, rebuilt the base `dmu` to GDS and gave SIGNOFF PASS, then built
+the two revisions `dmu_overrun` and `dmu_coalesce` as ECOs on that
+routed base and gave SIGNOFF PASS for each, and the project's own checks
+passed at every level. `signoff run --release` then passed for `dmu` and
+`dmu_overrun`; for `dmu_coalesce` it is running. Every figure below comes from that run (run 09 of the run
 records, recorded in runs/signoff.csv), on the RTL of commit 8717f47,
 which is frozen. The table is the base's; the revisions follow under
 Status.
@@ -77,7 +76,11 @@ Still open, with their figures:
   stage), where the long paths share them. Every load of such a port needs
   the delay. The read ports keep +37.8 ps of setup at SS.
 * The base's apply loop has 121.2 ps of slack, under the 150 ps that the
-  plan reserves for coalescing; in run 08 coalescing used 73.6 ps of the loop.
+  plan reserves for coalescing. Coalescing used 107.7 ps of it, and the
+  loop keeps +13.5 ps at SS in `dmu_coalesce`.
+* The revisions' setup margins are thin: +2.4 ps (`dmu_overrun`, the
+  `rx3_up` output, which the overrun flag's reset term loads) and +0.8 ps
+  (`dmu_coalesce`, an apply window path) at SS.
 * The antenna check has nothing to judge, because the kit has no antenna
   rules, and the LVS check traces metal to pins, because the kit has no
   LVS deck. The SRAMs are timed with typical-only views, and their power
@@ -87,7 +90,8 @@ The late changes are built as two revisions, `dmu_overrun` (an overrun
 flag ORed into `err_irq`) and `dmu_coalesce` (`dmu_overrun` plus
 coalescing), each as patches in eco/ applied to a copy and as a scripted
 ECO on the routed base of run 09, with the base's outline, pins and clock
-tree. Coalescing takes two ECO rounds. The hand-off views of all three
+tree. Coalescing takes two ECO rounds: a repair on estimated wires, then
+one on the first round's own extraction. The hand-off views of all three
 levels are written by `make handoff`, and their LEF pins and pin order
 compare equal.
 
@@ -95,10 +99,9 @@ compare equal.
 |---|---|---|---|---|
 | `dmu` | SIGNOFF PASS, release PASS | +13.4 / +2.4 | | all pass |
 | `dmu_overrun` | SIGNOFF PASS, release PASS | +2.4 / +4.1 | 21, 0 (0.04%) | all pass |
-| `dmu_coalesce` (run 08, on run 07's base) | SIGNOFF PASS | +0.6 / +4.1 | 171, 2 (0.36%) | all pass but skew (run 07's base); apply loop +37.4 ps |
+| `dmu_coalesce` | SIGNOFF PASS, release running | +0.8 / +4.1 | 176, 2 (0.37%) | all pass; apply loop +13.5 ps |
 
-No release has been made and no tag set, because `dmu_coalesce` has not
-yet been rebuilt and signed off on the run 09 base.
+Release 1.0 and its tag `v1.0` wait for the release run of `dmu_coalesce`.
 
 ## Building and testing
 
@@ -137,7 +140,7 @@ a new checkout over a kept build folder rebuilds nothing. On this machine
 (15 cores, 47 GB) `make signoff` took 79 minutes from an empty
 build folder to GDS (61 to the end of detailed routing on 12 threads, 15
 in the ECO stage), and the base's sign-off run 11 minutes on 8 jobs;
-`dmu_overrun` took 35 minutes more. One detailed route takes up to 25 GB,
+the two revisions took 106 minutes more, each with its own sign-off run. One detailed route takes up to 25 GB,
 so two must not run side by side.
 
 ## Layout of the repository
