@@ -193,7 +193,7 @@ the parent's extraction read -24.5 ps of hold at FF and ended at +4.1 ps;
    * - ``signoff run --release``
      - SIGNOFF PASS
      - SIGNOFF PASS
-     - running
+     - SIGNOFF PASS
    * - Setup slack at SS (ps)
      - +13.4
      - +2.4 (output ``rx3_up``)
@@ -245,7 +245,7 @@ Coalescing took the apply loop from +121.2 to +13.5 ps at SS, so it used
 07's base). The loop keeps a positive slack, but the margin left for
 later changes is 13.5 ps.
 
-``signoff run --release`` passed for ``dmu`` and ``dmu_overrun``, and ran for ``dmu_coalesce`` when this record was written, each in its own folder
+``signoff run --release`` passed for each level, each in its own folder
 (the revisions inside their copies, ``-D flow=flow``). The lock check
 has nothing to compare inside the revision copies, which are not beside
 the project's locked files, and reads not applicable there; the base's

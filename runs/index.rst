@@ -159,7 +159,7 @@ Runs
      - 13,754
    * - 09 ``dmu_coalesce`` ECO, two rounds (recorded)
      - cb140a3
-     - two ECO rounds on ``dmu_overrun``'s database, GDS, whole sign-off: SIGNOFF PASS
+     - two ECO rounds on ``dmu_overrun``'s database, GDS, whole sign-off: SIGNOFF PASS; ``--release`` passes
      - +0.8 (sign-off, SS)
      - 0
      - +4.1 (sign-off, FF)

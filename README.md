@@ -11,13 +11,13 @@ a clock. The block is hardened flat as `dmu` in ASAP7 at 1.06 GHz
 
 <img src="runs/routed.png" width="560" alt="Routed dmu: bank row along the north edge, receive buffers at the south-east corner, write log at the south-west, pins on the south and west edges">
 
-**All three levels are signed off.** One `make signoff` on
+**Release 1.0.** All three levels are signed off. One `make signoff` on
 a clean clone of commit cb140a3, with `build/` linked to an empty
 folder, rebuilt the base `dmu` to GDS and gave SIGNOFF PASS, then built
 the two revisions `dmu_overrun` and `dmu_coalesce` as ECOs on that
 routed base and gave SIGNOFF PASS for each, and the project's own checks
-passed at every level. `signoff run --release` then passed for `dmu` and
-`dmu_overrun`; for `dmu_coalesce` it is running. Every figure below comes from that run (run 09 of the run
+passed at every level. `signoff run --release` then passed for each
+level. Every figure below comes from that run (run 09 of the run
 records, recorded in runs/signoff.csv), on the RTL of commit 8717f47,
 which is frozen. The table is the base's; the revisions follow under
 Status.
@@ -99,9 +99,9 @@ compare equal.
 |---|---|---|---|---|
 | `dmu` | SIGNOFF PASS, release PASS | +13.4 / +2.4 | | all pass |
 | `dmu_overrun` | SIGNOFF PASS, release PASS | +2.4 / +4.1 | 21, 0 (0.04%) | all pass |
-| `dmu_coalesce` | SIGNOFF PASS, release running | +0.8 / +4.1 | 176, 2 (0.37%) | all pass; apply loop +13.5 ps |
+| `dmu_coalesce` | SIGNOFF PASS, release PASS | +0.8 / +4.1 | 176, 2 (0.37%) | all pass; apply loop +13.5 ps |
 
-Release 1.0 and its tag `v1.0` wait for the release run of `dmu_coalesce`.
+The tag `v1.0` is set on the commit that records this release.
 
 ## Building and testing
 
