@@ -54,7 +54,8 @@ signoff: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds
 	echo "signoff command and own checks finished at every level; see the verdicts above"
 
 # The project's own checks on faulty inputs, each of which must fail
-check-faults: check-floorplan-faults netlist-sim-faults handoff-faults apply-loop-faults skew-faults eco-share-fault eco-patch-fault
+check-faults: check-floorplan-faults netlist-sim-faults handoff-faults apply-loop-faults skew-faults eco-share-fault eco-patch-fault \
+  eco-metal-faults
 	! python3 scripts/check_vt_share.py tests/cases/vt_share_fault.def
 
 # Apply window's one-cycle loop on a routed database at the slow corner

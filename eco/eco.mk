@@ -5,9 +5,14 @@ ECO_THREADS = 4
 ECO_JOBS = 3
 
 # revisions and the tree that each one's patches apply to
-ECO_REVISIONS = dmu_overrun dmu_coalesce
+ECO_REVISIONS = dmu_overrun dmu_coalesce dmu_mask_guard
 ECO_PARENT_dmu_overrun = base
 ECO_PARENT_dmu_coalesce = dmu_overrun
+ECO_PARENT_dmu_mask_guard = dmu_coalesce
+
+# revisions made in metal alone, on placed spares, and their edits
+ECO_METAL_REVISIONS = dmu_mask_guard
+ECO_METAL_EDITS_dmu_mask_guard = eco/dmu_mask_guard/metal_edits.tcl
 
 # what the bench, sign-off and synthesis read from the base
 ECO_BASE_FILES = design.json doc/interface.rst flow/config.mk scripts/list_modules.py runs/signoff.csv \
@@ -104,3 +109,26 @@ eco-faults-dmu_coalesce: $(ECO_BUILD)/dmu_coalesce/.patched
 	  grep -q -E "^ +fail run/test=parity:" $(ECO_COALESCE_FAULTS)/$$fault.log || exit 1; \
 	done
 	@echo "the parity run failed on the overrun RTL and on the bank-only join"
+
+# The mask guard cases of the core reset run must fail on the coalescing
+# RTL, which has no guard, and on a guard that leaves out cycle_start.
+ECO_MASK_GUARD_FAULTS = $(ECO_BUILD)/dmu_mask_guard-faults
+
+.PHONY: eco-faults-dmu_mask_guard
+
+eco-faults-dmu_mask_guard: $(ECO_BUILD)/dmu_mask_guard/.patched
+	rm -rf $(ECO_MASK_GUARD_FAULTS)
+	mkdir -p $(ECO_MASK_GUARD_FAULTS)
+	$(ECO_COPY) $(ECO_BUILD)/dmu_mask_guard/ $(ECO_MASK_GUARD_FAULTS)/coalesce_rtl/
+	cp -a $(ECO_BUILD)/dmu_coalesce/rtl/. $(ECO_MASK_GUARD_FAULTS)/coalesce_rtl/rtl/
+	$(ECO_COPY) $(ECO_BUILD)/dmu_mask_guard/ $(ECO_MASK_GUARD_FAULTS)/no_start/
+	patch -d $(ECO_MASK_GUARD_FAULTS)/no_start -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch \
+	  -i tests/cases/mask_guard_no_start.diff
+	for fault in coalesce_rtl no_start; do \
+	  echo "bench on fault $$fault"; \
+	  (cd $(ECO_MASK_GUARD_FAULTS)/$$fault && signoff run signoff/dmu.toml --only bench -j $(ECO_JOBS) \
+	    --out build/bench) > $(ECO_MASK_GUARD_FAULTS)/$$fault.log 2>&1; \
+	  grep -E "^ +fail run/" $(ECO_MASK_GUARD_FAULTS)/$$fault.log; \
+	  grep -q -E "^ +fail run/test=core_reset:" $(ECO_MASK_GUARD_FAULTS)/$$fault.log || exit 1; \
+	done
+	@echo "the core reset run failed on the coalescing RTL and on the guard without cycle_start"

@@ -28,11 +28,6 @@ FLOW_INPUTS_$(3)_eco = $(2)/final.odb $(2)/final.spef $(4) $(ECO_LAYOUT_SCRIPTS)
 $(1)/eco.inputs: $(2)/final.odb $(4) FORCE
 	$$(call eco_digest,$$(FLOW_INPUTS_$(3)_eco))
 
-FLOW_INPUTS_$(3)_finish = $(1)/eco.odb flow/finish.tcl $(FLOW_BACKEND_SHARED)
-
-$(1)/finish.inputs: $(1)/eco.odb FORCE
-	$$(call eco_digest,$$(FLOW_INPUTS_$(3)_finish))
-
 $(1)/eco.odb: $(1)/eco.inputs
 	mkdir -p $$(@D)/logs $$(@D)/reports
 	ECO_INPUT=$(2)/final.odb ECO_OUTPUT=$$@ ECO_EDITS="$(strip $(4) $(5))" \
@@ -40,8 +35,38 @@ $(1)/eco.odb: $(1)/eco.inputs
 	  FLOW_BUILD=$$(@D) $(subst -threads $(FLOW_THREADS),-threads $(ROUTE_THREADS),$(FLOW_OPENROAD)) \
 	  flow/eco.tcl 2>&1 | tee $$(@D)/logs/eco.log; exit $$$${PIPESTATUS[0]}
 
+$(call eco_finish,$(1),$(3))
+endef
+
+# Fill and extraction after an ECO round in the folder $(1). Fill that a
+# metal-only round kept leaves no gap, so nothing is added there.
+define eco_finish
+FLOW_INPUTS_$(2)_finish = $(1)/eco.odb flow/finish.tcl $(FLOW_BACKEND_SHARED)
+
+$(1)/finish.inputs: $(1)/eco.odb FORCE
+	$$(call eco_digest,$$(FLOW_INPUTS_$(2)_finish))
+
 $(1)/final.odb $(1)/final.def $(1)/final.spef &: $(1)/finish.inputs
 	FLOW_BUILD=$$(@D) $(FLOW_OPENROAD) flow/finish.tcl 2>&1 | tee $$(@D)/logs/finish.log; exit $$$${PIPESTATUS[0]}
+endef
+
+# A metal-only round: the edits in $(4) rewire placed spares in the
+# database in $(2), proved first against the revision's synthesis, and
+# only the changed nets are routed again.
+define eco_metal_round
+FLOW_INPUTS_$(3)_eco = $(2)/final.odb $(2)/final.spef $(4) eco/metal_eco.tcl $(FLOW_BACKEND_SHARED)
+
+$(1)/eco.inputs: $(2)/final.odb $(4) FORCE
+	$$(call eco_digest,$$(FLOW_INPUTS_$(3)_eco))
+
+$(1)/eco.odb: $(1)/eco.inputs | $(call eco_metal_proof,$(3))
+	mkdir -p $$(@D)/logs $$(@D)/reports
+	ECO_INPUT=$(2)/final.odb ECO_OUTPUT=$$@ ECO_EDITS="$(4)" \
+	  ECO_PARENT_SPEF=$(2)/final.spef ECO_REPORTS=$$(@D)/reports \
+	  FLOW_BUILD=$$(@D) $(subst -threads $(FLOW_THREADS),-threads $(ROUTE_THREADS),$(FLOW_OPENROAD)) \
+	  eco/metal_eco.tcl 2>&1 | tee $$(@D)/logs/eco.log; exit $$$${PIPESTATUS[0]}
+
+$(call eco_finish,$(1),$(3))
 endef
 
 # A revision whose first round leaves setup misses on its own extraction
@@ -54,7 +79,9 @@ define eco_layout_revision
 $(call eco_layout,$(1))/synth.v: $(ECO_BUILD)/$(1)/.patched
 	$(MAKE) -C $(ECO_BUILD)/$(1) -f $(CURDIR)/flow/flow.mk FLOW_BUILD=flow FLOW_THREADS=$(ECO_THREADS) synth
 
-$(call eco_round,$(call eco_first,$(1)),$(call eco_layout_parent,$(1)),$(1),$(call eco_patch_edits,$(1)),$(call eco_repair,$(1)))
+$(if $(filter $(1),$(ECO_METAL_REVISIONS)),\
+  $(call eco_metal_round,$(call eco_layout,$(1)),$(call eco_layout_parent,$(1)),$(1),$(ECO_METAL_EDITS_$(1))),\
+  $(call eco_round,$(call eco_first,$(1)),$(call eco_layout_parent,$(1)),$(1),$(call eco_patch_edits,$(1)),$(call eco_repair,$(1))))
 $(if $(filter $(1),$(ECO_SECOND_ROUND)),$(call eco_round,$(call eco_layout,$(1)),$(call eco_first,$(1)),$(1)_second,,eco/revision_repair.tcl))
 
 $(call eco_layout,$(1))/final.gds: $(call eco_layout,$(1))/final.def $(FLOW_PLATFORM)/KLayout/asap7.lyt

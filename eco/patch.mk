@@ -53,7 +53,67 @@ $(call eco_patch_edits,$(1)): $(call eco_patch_synth,$(call eco_patch_parent,$(1
 eco-patch-$(1): $(call eco_patch_edits,$(1))
 endef
 
-$(foreach revision,$(ECO_REVISIONS),$(eval $(call eco_patch_revision,$(revision))))
+$(foreach revision,$(filter-out $(ECO_METAL_REVISIONS),$(ECO_REVISIONS)),$(eval $(call eco_patch_revision,$(revision))))
+
+# A metal-only revision's edits are written by hand. Apply them to the
+# parent's database in a scratch session and prove the netlist against the
+# revision's synthesis: no functional point may still differ.
+eco_metal_proof = $(ECO_PATCH_BUILD)/$(1)/proof.txt
+
+define eco_metal_proof_rule
+$(call eco_metal_proof,$(1)): $(call eco_patch_synth,$(call eco_patch_parent,$(1))) $(call eco_patch_synth,$(1)) \
+  $(call eco_patch_views,$(call eco_patch_parent,$(1)))/database.def $(call eco_patch_database,$(call eco_patch_parent,$(1))) \
+  $(ECO_METAL_EDITS_$(1)) eco/metal_proof.tcl $(ECO_PATCH_SCRIPT)
+	rm -f $$@
+	mkdir -p $$(@D)
+	ECO_INPUT=$(call eco_patch_database,$(call eco_patch_parent,$(1))) ECO_EDITS="$(ECO_METAL_EDITS_$(1))" \
+	  ECO_REPORTS=$$(@D) ECO_NETLIST=$$(@D)/edited.v $(ECO_PATCH_OPENROAD) eco/metal_proof.tcl \
+	  > $$(@D)/edit.log 2>&1 || (tail -20 $$(@D)/edit.log; exit 1)
+	$(ECO_PATCH_RUN) --revision proof \
+	  --base-synth $(call eco_patch_synth,$(call eco_patch_parent,$(1))) \
+	  --revision-synth $(call eco_patch_synth,$(1)) \
+	  --netlist $$(@D)/edited.v \
+	  --def $(call eco_patch_views,$(call eco_patch_parent,$(1)))/database.def \
+	  --out $$(@D)/remaining.tcl --points $$(@D)/remaining.txt --work $$(@D) | tee $$(@D)/proof.log; \
+	  exit $$$${PIPESTATUS[0]}
+	grep -q "^0 points differ from the database in function, 0 registers change clock" $$(@D)/proof.log \
+	  || (echo "FAIL  the edits leave functional points of $(1) unmet:"; cat $$(@D)/remaining.txt; exit 1)
+	[ ! -s $$(@D)/remaining.tcl ] || (echo "FAIL  the proof asks for edits"; exit 1)
+	cp $$(@D)/proof.log $$@
+	@echo "$(1): the edited database implements the revision's synthesis"
+
+eco-proof-$(1): $(call eco_metal_proof,$(1))
+endef
+
+$(foreach revision,$(ECO_METAL_REVISIONS),$(eval $(call eco_metal_proof_rule,$(revision))))
+
+# The proof must fail on edits whose guard ignores the sampled cycle_start,
+# and the metal-only stage must stop on a moved spare before it routes.
+ECO_METAL_FAULTS = $(ECO_PATCH_BUILD)/metal-faults
+
+.PHONY: eco-metal-faults
+eco-metal-faults: $(call eco_patch_synth,dmu_coalesce) $(call eco_patch_synth,dmu_mask_guard) \
+  $(call eco_patch_views,dmu_coalesce)/database.def
+	mkdir -p $(ECO_METAL_FAULTS)
+	ECO_INPUT=$(call eco_patch_database,dmu_coalesce) \
+	  ECO_EDITS="$(ECO_METAL_EDITS_dmu_mask_guard) tests/cases/mask_guard_no_start.tcl" \
+	  ECO_REPORTS=$(ECO_METAL_FAULTS) ECO_NETLIST=$(ECO_METAL_FAULTS)/edited.v $(ECO_PATCH_OPENROAD) eco/metal_proof.tcl \
+	  > $(ECO_METAL_FAULTS)/edit.log 2>&1
+	$(ECO_PATCH_RUN) --revision proof --base-synth $(call eco_patch_synth,dmu_coalesce) \
+	  --revision-synth $(call eco_patch_synth,dmu_mask_guard) --netlist $(ECO_METAL_FAULTS)/edited.v \
+	  --def $(call eco_patch_views,dmu_coalesce)/database.def --out $(ECO_METAL_FAULTS)/remaining.tcl \
+	  --points $(ECO_METAL_FAULTS)/remaining.txt --work $(ECO_METAL_FAULTS) > $(ECO_METAL_FAULTS)/proof.log 2>&1
+	grep "points differ" $(ECO_METAL_FAULTS)/proof.log
+	! grep -q "^0 points differ from the database in function" $(ECO_METAL_FAULTS)/proof.log
+	grep -q "register u_counters.source_mask" $(ECO_METAL_FAULTS)/remaining.txt
+	ECO_INPUT=$(call eco_patch_database,dmu_coalesce) ECO_OUTPUT=$(ECO_METAL_FAULTS)/moved.odb \
+	  ECO_EDITS="$(ECO_METAL_EDITS_dmu_mask_guard) tests/cases/metal_moved_spare.tcl" \
+	  ECO_PARENT_SPEF=$(call eco_layout,dmu_coalesce)/final.spef ECO_REPORTS=$(ECO_METAL_FAULTS) \
+	  FLOW_BUILD=$(ECO_METAL_FAULTS) $(ECO_PATCH_OPENROAD) eco/metal_eco.tcl > $(ECO_METAL_FAULTS)/moved.log 2>&1; \
+	  status=$$?; grep "^FAIL" $(ECO_METAL_FAULTS)/moved.log; \
+	  [ $$status -ne 0 ] && [ ! -e $(ECO_METAL_FAULTS)/moved.odb ] \
+	  && grep -q "^FAIL  instance spare_regs_29 changed" $(ECO_METAL_FAULTS)/moved.log
+	@echo "the proof failed on the guard without cycle_start, and the metal-only stage stopped on the moved spare"
 
 # The base against itself must give an empty edit file.
 eco-patch-null: $(FLOW_BUILD)/synth.v $(call eco_patch_views,dmu)/database.v $(call eco_patch_views,dmu)/database.def

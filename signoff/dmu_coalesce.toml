@@ -16,9 +16,9 @@ keep = ["pins", "pin_order", "outline", "clock_tree"]
 except = ["u_counters.err_overrun_q*", "u_counters.error_q*6*", "spare_*_flop_*"]
 reason = "late functional change on the routed base, clock tree frozen; the overrun flag's two flops join existing clk leaf nets, and a reused spare flop takes one of their names"
 
-# At most 1% of the base's 48,105 instances (fill, decap and taps left
+# At most 1% of the base's 48,097 instances (fill, decap and taps left
 # out, as in the plan) may be added or moved.
 [[goal]]
 figure = "eco_share_pct"
-value = "(cells_added + cells_moved) * 100.0 / 48105"
+value = "(cells_added + cells_moved) * 100.0 / 48097"
 max = 1.0
