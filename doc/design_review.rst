@@ -5,7 +5,9 @@ The plan was reviewed against the requirements before design work began,
 by working concrete cases through it. Each finding below has its failing
 case, the fix that the plan took, the test or run that covers it, and
 its result in the whole sign-off run of the routed block (run 05 of the
-run records). A second review added the cases S1 to S4.
+run records). A second review added the cases S1 to S4. The revision
+``dmu_mask_guard`` was reviewed in the same way, and its cases M1 to M3
+give their results from the revision's own bench runs.
 
 .. list-table::
    :header-rows: 1
@@ -163,3 +165,56 @@ run records). A second review added the cases S1 to S4.
      - Specification rule; no block-level test can show the neighbor's
        state.
      - No test; specification rule only.
+   * - M1
+     - ``cycle_start`` is sampled on edge E and the commit opens with the
+       mask held before E. A guard that looks only at the registered
+       ``commit_done`` still sees it high on E, so a write that clears a
+       source's bit is applied on E. The receive link then drops that
+       source's end record, and the commit never completes. A guard
+       decided on two ``clk`` edges can also apply a write on one and
+       answer SLVERR on the other.
+     - high
+     - The guard's busy term includes ``cycle_start`` as sampled, and one
+       decision on the serving edge sets both the mask and the response.
+     - Bench run ``test=core_reset``: mask writes served on every edge
+       from two before to two after the edge that samples
+       ``cycle_start``, for a leaving source whose end record comes late
+       and for a source joining under the empty mask, and a write while a
+       commit waits. Every commit completes, and SLVERR comes exactly when
+       the mask is unchanged. The commit model's mask write runs
+       (doc/models.rst, section for the revision).
+     - Passes on the revision's RTL (``make eco-bench-dmu_mask_guard``).
+       The run fails on the ``dmu_coalesce`` RTL and on a guard without
+       the ``cycle_start`` term, where the commit of the write served on E
+       never completes (``make eco-faults-dmu_mask_guard``).
+   * - M2
+     - A mask write between commits still takes effect at once at the
+       receive links. A chip that leaves with its records queued would
+       have them dropped or left stale.
+     - medium
+     - None in hardware. The chip integration rules for leaving and
+       joining keep the changing source's records out of the queues, and
+       they stand.
+     - Bench run ``test=axi_reset``: source 6 leaves and source 7 joins
+       under the guard, with the commits after it completing. Bench run
+       ``test=core_reset``: each accepted write of the M1 cases is a leave
+       or a join, and is undone between commits.
+     - Passes on the revision's RTL (``make eco-bench-dmu_mask_guard``).
+   * - M3
+     - After ``aresetn`` alone in mid-commit, a driver's start-up code
+       rewrites ``SOURCE_MASK`` while ``commit_done`` is low. The guard
+       answers SLVERR, and a driver that ignores it loses the change.
+     - medium
+     - SLVERR stays, because a held write would stall the AXI4-Lite port
+       for as long as a commit waits on a remote end record. The
+       interface specification states that a refused write can be
+       repeated once ``commit_done`` is high and that a driver reads the
+       mask back.
+     - Bench run ``test=axi_reset``: ``aresetn`` alone in mid-commit, a
+       mask write refused and read back unchanged, then repeated after
+       ``commit_done`` and read back, and writes cut by ``aresetn``
+       before and after they reach the core. Bench run
+       ``test=core_reset``: mask writes in the first clocks after
+       ``rst_n`` and with ``rst_n`` falling before and after the serving
+       edge.
+     - Passes on the revision's RTL (``make eco-bench-dmu_mask_guard``).

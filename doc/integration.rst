@@ -326,7 +326,7 @@ recorded sign-off run judged (run 09).
 Revisions
 ---------
 
-Both revisions are ECOs on the routed base, with the base's outline,
+The revisions are ECOs on the routed base, with the base's outline,
 pins and clock tree. Each may add or move at most 1% of the base's
 instances, and its new flops join existing clock leaves and scan chains.
 Register addresses and bit positions of each change are in the interface
@@ -366,6 +366,28 @@ and moves 2 (0.37% of the base's instances), with no new flop. It gives
 SIGNOFF PASS with setup +0.8 ps at SS on an apply window path and hold
 +4.1 ps at FF, and its apply loop keeps +13.5 ps at SS. Pins, pin order,
 outline and clock tree are those of the base.
+
+``dmu_mask_guard``
+~~~~~~~~~~~~~~~~~~
+
+This revision contains ``dmu_coalesce`` and refuses a ``SOURCE_MASK``
+write while ``commit_done`` is low, or in the clock that samples
+``cycle_start``. A refused write completes with SLVERR and leaves the
+mask unchanged. Every other access behaves as in ``dmu_coalesce``, and
+``ID`` reads 0x444D0210 (version 2), so that software can tell the
+stepping. Between commits a mask write still takes effect at once, and
+the rules for a chip that leaves or joins the region stand.
+
+A driver must check the response of every ``SOURCE_MASK`` write. After
+SLVERR it waits for ``commit_done`` (``STATUS`` shows the commit state),
+writes the mask again and reads it back. A driver for earlier steppings
+that ignores the response loses the change on this one, for example
+after an ``aresetn`` alone in mid-commit, when start-up code rewrites
+the mask.
+
+The revision is made in metal alone on ``dmu_coalesce``'s final
+database, so its base layers are those of ``dmu_coalesce``, cells and
+fill included. Pins, pin order, outline and clock tree are the base's.
 
 Estimates and unchecked items
 -----------------------------

@@ -832,3 +832,191 @@ gate level.
      - clk
      - A replaced record's lane selects no bank. ``lane_valid`` stays set
        for it, so that ``RECORDS`` counts it.
+
+Source mask write guard (revision ``dmu_mask_guard``)
+------------------------------------------------------
+
+The revision ``dmu_mask_guard`` is the revision ``dmu_coalesce`` with a
+guard on writes of ``SOURCE_MASK``. In the earlier revisions the receive
+links check records against the mask as written, at once, so a mask write
+while a commit is open can drop records that the commit still needs, and
+that commit never completes. The revision refuses such a write: it
+completes with SLVERR and leaves the mask unchanged. Every other access,
+reads of ``SOURCE_MASK`` included, and every other part of this document
+hold for the revision unchanged, the overrun flag and coalescing included.
+The base rule that a mask write while ``commit_done`` is low is not
+allowed becomes the refusal described here.
+
+``ID`` reads 0x444D0210, so that software can tell the stepping:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Clock
+     - Reset
+     - Contents
+   * - 0x000
+     - ``ID``
+     - RO
+     - aclk
+     - 0x444D0210
+     - [31:16] 0x444D, [15:8] version 2, [7:0] number of banks (16).
+
+The serving edge
+~~~~~~~~~~~~~~~~
+
+Every core register access is served on one ``clk`` edge, the third
+rising ``clk`` edge after the ``aclk`` edge that accepts it. A write is
+accepted on the ``aclk`` edge on which ``s_axi_awvalid``,
+``s_axi_awready``, ``s_axi_wvalid`` and ``s_axi_wready`` are all high,
+and a read on the edge on which ``s_axi_arvalid`` and ``s_axi_arready``
+are both high. The serving edge therefore lies midway between two
+``aclk`` edges. A write takes effect on it, a read samples its register
+on it, and the response is loaded on the next ``aclk`` edge. An access
+that starts while the slave is idle, with its valids high before an
+``aclk`` edge A, is accepted on the ``aclk`` edge after A and served on
+the fifth ``clk`` edge after A.
+
+The guard
+~~~~~~~~~
+
+A write of ``SOURCE_MASK`` is refused when its serving edge samples
+``commit_done`` low or ``cycle_start`` high. The decision is made once, on
+that edge, and it sets both the mask and the response, so a write is
+never applied with SLVERR or refused with OKAY.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Serving edge samples
+     - Response
+     - Mask
+   * - ``commit_done`` high and ``cycle_start`` low
+     - OKAY
+     - Takes the written value on the serving edge. The receive links
+       check records against it at once, and the next commit opens with
+       it.
+   * - ``commit_done`` low (a commit open or waiting)
+     - SLVERR
+     - Unchanged.
+   * - ``cycle_start`` high
+     - SLVERR
+     - Unchanged. The commit that this ``cycle_start`` opens, or counts,
+       takes the mask in force before the write.
+
+The ``cycle_start`` term is needed because ``commit_done`` is a register
+output and is still high on the edge that samples ``cycle_start`` and
+opens a commit. A write applied on that edge would reach the receive
+links after the commit had taken the old mask, and they would drop
+records that the commit needs.
+
+The earlier checks of the AXI4-Lite port come first. A write with
+``s_axi_wstrb`` other than 0xF, or one served while the core is in reset,
+ends with SLVERR and has no effect, as in the base.
+
+Software
+~~~~~~~~
+
+A refused write can be repeated once ``commit_done`` is high, and it then
+takes effect like any write between commits. Because a write can be
+refused, a driver checks the response of every ``SOURCE_MASK`` write, or
+reads the mask back, before it relies on the new value. ``STATUS`` shows
+whether a commit is open or waiting, but a ``cycle_start`` can arrive
+between a read of ``STATUS`` and the write, so only the response or the
+read-back settles it. The write is refused rather than held, because a
+held write would stall the AXI4-Lite port for as long as a commit waits on
+a remote end record.
+
+Between commits, a mask write still takes effect at once at the receive
+links. The rules of Chip integration for a chip that leaves or joins the
+region stand unchanged, and they keep that chip's records out of the
+queues while its bit changes.
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+In the table below, S is the serving edge of a ``SOURCE_MASK`` write, E
+is a ``clk`` edge that samples ``cycle_start`` while ``commit_done`` is
+high, C is the edge on which ``commit_done`` rises at the end of a commit,
+R is the edge on which ``commit_done`` and the readies rise after a core
+reset (the third rising ``clk`` edge after ``rst_n`` rises), and H is the
+``aclk`` edge that accepts the write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - S = E - 2 or S = E - 1
+     - OKAY. The commit that opens on E takes the new mask.
+   * - S = E
+     - SLVERR, mask unchanged. The commit opens with the mask in force
+       before the write.
+   * - S = E + 1 or S = E + 2, with the commit still open
+     - SLVERR, mask unchanged.
+   * - S = C
+     - SLVERR, mask unchanged, because C samples ``commit_done`` low.
+       With no bit set in ``SOURCE_MASK`` a commit completes on the edge
+       after the edge that opens it, so C = E + 1.
+   * - S = C + 1, the first clock in which ``commit_done`` is high
+     - OKAY, unless C + 1 samples ``cycle_start``. With no bit set in
+       ``SOURCE_MASK`` this is S = E + 2.
+   * - While commits are waiting, including the edge on which one
+       commit completes and the next opens
+     - SLVERR, mask unchanged. ``commit_done`` stays low throughout.
+   * - S = R + 1 or earlier
+     - SLVERR, no effect, because the register port still sees the core
+       in reset. The mask keeps its reset value 0x0001.
+   * - S = R + 2 or later
+     - Served like any write. A ``cycle_start`` sampled on R or later
+       opens a commit as usual, and a write served while that commit is
+       open is refused.
+   * - ``rst_n`` falls before S
+     - SLVERR, no effect. The core reset sets the mask to 0x0001.
+   * - ``rst_n`` falls after S, before the response
+     - The response decided on S. The core reset then sets the mask to
+       0x0001.
+   * - While ``aresetn`` is low
+     - No write is accepted.
+   * - ``aresetn`` falls after H and is low on the next ``aclk`` edge
+       (H + 2)
+     - The write is not served and has no effect. Its response is lost.
+   * - ``aresetn`` falls after H + 2, before the response
+     - The write is served on S, with the guard. Its response is lost, so
+       read the mask back.
+   * - After ``aresetn`` alone in mid-commit
+     - The commit goes on with the mask in force. A mask write is refused
+       until ``commit_done`` rises, and can then be repeated.
+   * - A read of ``SOURCE_MASK`` while the core is up
+     - Unchanged, in a commit too. It returns the mask in force, never
+       the value of a refused write.
+
+Implementation
+~~~~~~~~~~~~~~
+
+The revision is a metal-only change on the ``dmu_coalesce`` database and
+adds no register, clock gate or clock. The guard uses the commit state
+that ``dmu_counters`` already receives for ``STATUS``, and ``cycle_start``
+joins it from the port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Clock
+     - Change
+   * - ``source_mask``
+     - clk
+     - Written only when the serving edge sees no open commit and no
+       ``cycle_start``.
+   * - ``ack_rdata``
+     - clk, and its answer gate
+     - For a write, bit 0 returns the refusal. A write's answer carries no
+       data, so the answer registers stay as they are.
+   * - ``resp_q``
+     - aclk
+     - SLVERR when a write's answer has bit 0 set, beside the core-reset
+       case.

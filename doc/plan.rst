@@ -461,10 +461,40 @@ The clock tree is frozen. A new flop becomes a scan flop on the nearest
 existing ``clk`` leaf net and splits the chain link that adds the least
 wire. Each revision may add or move at most 1% of the base's instances
 (48,097 in run 09), counted whole against the base and without fill,
-decap and tap cells. The sign-off goal divides by run 07's count of
-48,105, which reads the share 0.02% of itself low; the own share check
-counts the base's final database. The ECO takes out the fill and decap cells and places them
-again after the route.
+decap and tap cells. The sign-off goals divide by that count, and the
+own share check counts the base's final database on every run. The ECO
+takes out the fill and decap cells and places them again after the route.
+
+Revision after release
+~~~~~~~~~~~~~~~~~~~~~~
+
+``dmu_mask_guard`` refuses a ``SOURCE_MASK`` write while a commit is open
+or ``cycle_start`` is sampled (see the interface specification). It is
+built on ``dmu_coalesce``'s final database in metal alone, so every base
+layer of the released revision is kept: no cell is added, removed,
+moved, resized or swapped between threshold flavours, and fill, decap and
+taps stay.
+
+The change needs 11 gates and one buffer. ``eco/dmu_mask_guard/metal_edits.tcl``
+takes them from the free spare cells of the register block's cluster,
+each the nearest free spare of its function to the pins that it joins,
+and moves the existing pins onto the new nets. A gate that leaves the
+logic keeps its place with its output open. The edits name the nets of
+the frozen database that they join and check each one against the pins
+that it must reach, so a different database stops them.
+
+Before the layout stage runs, ``make eco-proof-dmu_mask_guard`` applies
+the edits to a scratch copy of the database and proves the netlist
+against the resynthesized revision with ``scripts/eco_patch.py``: no
+functional point may differ. ``eco/metal_eco.tcl`` then applies them to
+the routed database, stops on any cell that was added, removed, moved,
+resized or swapped, and on an input left on no net, and routes the
+changed nets again. Timing is repaired with spare buffers only, written
+into the edits. ``flow/finish.tcl`` follows, and finds no gap to fill.
+
+The guard's refusal leaves the core side in bit 0 of the write's answer
+word, which a write otherwise returns as 0. This keeps the answer
+registers as they are, so no flop joins a clock leaf or a scan chain.
 
 Constraints
 -----------

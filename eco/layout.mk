@@ -115,3 +115,15 @@ $(foreach revision,$(ECO_REVISIONS),$(eval $(call eco_layout_revision,$(revision
 eco-share-fault:
 	! python3 scripts/check_eco_share.py tests/cases/eco_share_base.def tests/cases/eco_share_revision.def
 	@echo "share check caught the added and moved cells"
+
+# Picture of the metal-only revision around the register block's spares:
+# used spares in red, free ones in olive, rerouted wires by layer
+ECO_PICTURE_LEF = $(foreach flavour,R L SL,$(FLOW_PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+  $(FLOW_PLATFORM)/lef/fakeram7_256x34.lef $(FLOW_PLATFORM)/lef/fakeregfile_64x64.lef
+
+.PHONY: eco-picture-dmu_mask_guard
+eco-picture-dmu_mask_guard: $(call eco_layout,dmu_mask_guard)/final.def
+	python3 eco/metal_picture.py --def $< --lef $(ECO_PICTURE_LEF) \
+	  --changes $(call eco_layout,dmu_mask_guard)/reports/eco_changes.txt \
+	  --spares $(call eco_layout,dmu_mask_guard)/reports/mask_guard_spares.txt \
+	  --area 0 50 24 64 --scale 50 --out $(call eco_layout,dmu_mask_guard)/reports/mask_guard.png

@@ -5,7 +5,7 @@ ECO_BUILD ?= build/eco
 HANDOFF_OUT ?= build/handoff
 HANDOFF_FAULTS ?= build/handoff-faults
 HANDOFF_BASE = dmu
-HANDOFF_REVISIONS = dmu_overrun dmu_coalesce
+HANDOFF_REVISIONS = dmu_overrun dmu_coalesce dmu_mask_guard
 HANDOFF_LEVELS ?= $(HANDOFF_BASE) $(HANDOFF_REVISIONS)
 HANDOFF_THREADS = 4
 HANDOFF_OPENROAD = QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(HANDOFF_THREADS) -exit
