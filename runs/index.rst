@@ -166,3 +166,12 @@ Runs
      - 
      - 0 (router); deck passes
      - 13,764
+   * - 10 ``dmu_mask_guard`` metal-only ECO on run 09's ``dmu_coalesce``
+     - b9ecccb
+     - metal-only ECO (0 cells added or moved, 12 spares rewired, 39 nets rerouted), GDS, whole sign-off: every check passes but ``record`` (no ``--record``)
+     - +0.8 (sign-off, SS)
+     - 0
+     - +4.1 (sign-off, FF)
+     - 
+     - 0 (router); deck passes
+     - 13,764
