@@ -3,9 +3,10 @@ Squilla-DMU chip integration
 
 The block ``dmu`` is one replicated design-memory unit, hardened flat in
 ASAP7 on a 239.76 by 119.88 um die. The chip carries two of them, one for
-each mirrored region. Three levels are delivered, each with the same
-outline, pins and clock tree: the base ``dmu`` and its two revisions
-``dmu_overrun`` and ``dmu_coalesce``. You place one level on the chip,
+each mirrored region. Four levels are delivered, each with the same
+outline, pins and clock tree: the base ``dmu``, its two revisions
+``dmu_overrun`` and ``dmu_coalesce``, and ``dmu_mask_guard``, a
+metal-only revision of ``dmu_coalesce``. You place one level on the chip,
 with the views of that level's hand-off folder.
 
 The base gives SIGNOFF PASS in its recorded sign-off run (run 09 of the
@@ -246,8 +247,8 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of every level into
-``build/handoff/LEVEL``, for ``dmu``, ``dmu_overrun`` and
-``dmu_coalesce``. It reads the base from ``build/flow/final.odb`` and
+``build/handoff/LEVEL``, for ``dmu``, ``dmu_overrun``, ``dmu_coalesce``
+and ``dmu_mask_guard``. It reads the base from ``build/flow/final.odb`` and
 ``final.gds``, and each revision from ``build/eco/LEVEL/flow/final.odb`` and
 ``final.gds``, which its ECO stage writes. A level whose database or GDS
 is missing stops the target with a message that names the file. Give
@@ -320,8 +321,10 @@ level's pin order with its own abstract. ``make handoff-faults`` shows
 these checks failing on damaged views and on a pin order with two pins
 swapped.
 
-Each level's views were written from the database and GDS that its
-recorded sign-off run judged (run 09).
+The views of the first three levels were written from the databases and
+GDS that their recorded sign-off run judged (run 09), and those of
+``dmu_mask_guard`` from run 10's, whose LEF pins and pin order compare
+equal with the base's.
 
 Revisions
 ---------

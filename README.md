@@ -11,16 +11,26 @@ a clock. The block is hardened flat as `dmu` in ASAP7 at 1.06 GHz
 
 <img src="runs/routed.png" width="560" alt="Routed dmu: bank row along the north edge, receive buffers at the south-east corner, write log at the south-west, pins on the south and west edges">
 
-**Release 1.0.** All three levels are signed off. One `make signoff` on
-a clean clone of commit cb140a3, with `build/` linked to an empty
-folder, rebuilt the base `dmu` to GDS and gave SIGNOFF PASS, then built
-the two revisions `dmu_overrun` and `dmu_coalesce` as ECOs on that
-routed base and gave SIGNOFF PASS for each, and the project's own checks
-passed at every level. `signoff run --release` then passed for each
-level. Every figure below comes from that run (run 09 of the run
-records, recorded in runs/signoff.csv), on the RTL of commit 8717f47,
-which is frozen. The table is the base's; the revisions follow under
-Status.
+**Release 1.1 (in progress).** Release 1.1 adds `dmu_mask_guard`, a
+metal-only revision of `dmu_coalesce` that refuses a `SOURCE_MASK` write
+while a commit is open or waiting (interface specification, section for
+the revision). It was built on run 09's `dmu_coalesce` database with 12
+spare cells rewired and no cell added, removed, moved, resized or
+swapped, and the sign-off passed every check but the record row, which
+only a recorded run gives (run 10, runs/10_mask_guard.rst). The closing
+run of all four levels from a clean checkout has not finished, so
+release 1.1 is not yet signed off.
+
+**Release 1.0** is commit d91deb3. All three of its levels are signed
+off: one `make signoff` on a clean clone of commit cb140a3, with `build/`
+linked to an empty folder, rebuilt the base `dmu` to GDS and gave
+SIGNOFF PASS, then built the two revisions `dmu_overrun` and
+`dmu_coalesce` as ECOs on that routed base and gave SIGNOFF PASS for
+each, and the project's own checks passed at every level. `signoff run
+--release` then passed for each level. Every figure in the table below
+comes from that run (run 09 of the run records, recorded in
+runs/signoff.csv), on the RTL of commit 8717f47, which is frozen. The
+table is the base's; the revisions follow under Status.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -81,6 +91,9 @@ Still open, with their figures:
 * The revisions' setup margins are thin: +2.4 ps (`dmu_overrun`, the
   `rx3_up` output, which the overrun flag's reset term loads) and +0.8 ps
   (`dmu_coalesce`, an apply window path) at SS.
+* In `dmu_mask_guard`, the guard's path from `cycle_start` to the mask
+  bits keeps +8.7 ps of setup at SS on the flow's extraction, because one
+  spare OR2x2 drives the 32 pins of the mask's hold select (run 10).
 * The antenna check has nothing to judge, because the kit has no antenna
   rules, and the LVS check traces metal to pins, because the kit has no
   LVS deck. The SRAMs are timed with typical-only views, and their power
@@ -91,17 +104,27 @@ flag ORed into `err_irq`) and `dmu_coalesce` (`dmu_overrun` plus
 coalescing), each as patches in eco/ applied to a copy and as a scripted
 ECO on the routed base of run 09, with the base's outline, pins and clock
 tree. Coalescing takes two ECO rounds: a repair on estimated wires, then
-one on the first round's own extraction. The hand-off views of all three
-levels are written by `make handoff`, and their LEF pins and pin order
-compare equal.
+one on the first round's own extraction.
+
+The revision after release, `dmu_mask_guard`, is made in metal alone on
+`dmu_coalesce`'s final database: hand-written edits
+(eco/dmu_mask_guard/metal_edits.tcl) rewire 11 spare gates and one spare
+buffer of the register block's cluster, a proof against the resynthesized
+netlist must find no functional point unmet before the layout stage runs,
+and the stage stops on any changed cell and reroutes only the changed
+nets (plan, Late changes). The hand-off views of all four levels are
+written by `make handoff`, and their LEF pins and pin order compare
+equal.
 
 | Level | Sign-off, release | Setup SS / hold FF (ps) | Added, moved (share) | Own checks |
 |---|---|---|---|---|
 | `dmu` | SIGNOFF PASS, release PASS | +13.4 / +2.4 | | all pass |
 | `dmu_overrun` | SIGNOFF PASS, release PASS | +2.4 / +4.1 | 21, 0 (0.04%) | all pass |
 | `dmu_coalesce` | SIGNOFF PASS, release PASS | +0.8 / +4.1 | 176, 2 (0.37%) | all pass; apply loop +13.5 ps |
+| `dmu_mask_guard` | run 10: all checks pass but the record row; release not run | +0.8 / +4.1 | 0, 0 against `dmu_coalesce` (0.37% with it, against the base) | all pass; apply loop +13.5 ps |
 
-The tag `v1.0` is set on the commit that records this release.
+The first three rows are run 09's; the last is run 10's, on run 09's
+`dmu_coalesce` database.
 
 ## Building and testing
 
@@ -116,7 +139,7 @@ The test command, which CI runs, is:
     make ci
 
 It runs the lock, design, bench, mutant and coverage checks, the design
-and bench checks of both revisions on their patched copies, the flow
+and bench checks of the three revisions on their patched copies, the flow
 through global placement with its own checks, the floorplan and scan
 check, and `signoff run --early` on the placed database. Other targets:
 
@@ -130,8 +153,9 @@ check, and `signoff run --early` on the placed database. Other targets:
 | `make signoff` | rebuilds to GDS, runs the whole sign-off and the project's own checks (floorplan and scan, SLVT share, clock skew, apply loop, scan shift and four-state); `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
 | `make skew`, `apply-loop` | clock insertion delay and skew at SS and FF, and the apply loop's slack at SS, on the routed database |
 | `make scan-shift`, `four-state` | the netlist simulations alone (Icarus) |
-| `make eco-tree-REV`, `eco-bench-REV`, `eco-synth-REV` | the patched copy of revision REV (`dmu_overrun`, `dmu_coalesce`), its bench, its synthesis |
+| `make eco-tree-REV`, `eco-bench-REV`, `eco-synth-REV` | the patched copy of revision REV (`dmu_overrun`, `dmu_coalesce`, `dmu_mask_guard`), its bench, its synthesis |
 | `make eco-patch-REV`, `eco-layout-REV`, `eco-signoff-REV` | the revision's netlist patch, its ECO on the parent's routed database through fill and GDS, and its sign-off and own checks |
+| `make eco-proof-dmu_mask_guard`, `eco-picture-dmu_mask_guard` | the proof of the metal-only edits against the revision's synthesis, and the picture of its spares and rerouted wires |
 | `make handoff` | for each level: routed database, GDS, LEF, Liberty at both corners, netlist, SPEF, an SDC for each mode and the pin order, in build/handoff/LEVEL |
 | `make check-faults` | feeds each own check a faulty input, which it must reject |
 
@@ -152,7 +176,7 @@ so two must not run side by side.
 | model/ | the Python reference model, the case generator and the Murphi models |
 | constraints/ | SDC by mode, and the views' SDC for hand-off |
 | flow/, scripts/ | synthesis settings, the Tcl stages and the own checks |
-| signoff/ | sign-off configurations of the base and both revisions, locked limits and the pending list |
+| signoff/ | sign-off configurations of the base and the three revisions, locked limits and the pending list |
 | doc/ | specification, plan, chip integration guide, protocol models and design review |
-| eco/ | the revisions' patches, their make rules and their repair script |
+| eco/ | the revisions' patches, their make rules, repair scripts and the metal-only stage |
 | runs/ | run records, the sign-off record and the layout pictures |
