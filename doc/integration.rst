@@ -391,6 +391,12 @@ the mask.
 The revision is made in metal alone on ``dmu_coalesce``'s final
 database, so its base layers are those of ``dmu_coalesce``, cells and
 fill included. Pins, pin order, outline and clock tree are the base's.
+Its ECO (run 10) rewires 11 spare gates and one spare buffer of the
+register block's cluster and reroutes 39 nets. The sign-off's frozen
+check reads 0 changes in base layers, pins, pin order, outline and clock
+tree against ``dmu_coalesce``, and setup at SS (+0.8 ps) and hold at FF
+(+4.1 ps) stay those of ``dmu_coalesce``. The guard's own path from
+``cycle_start`` keeps +8.7 ps of setup at SS.
 
 Estimates and unchecked items
 -----------------------------
