@@ -182,7 +182,7 @@ give their results from the revision's own bench runs.
        and for a source joining under the empty mask, and a write while a
        commit waits. Every commit completes, and SLVERR comes exactly when
        the mask is unchanged. The commit model's mask write runs
-       (doc/models.rst, section for the revision).
+       (Protocol models, section Mask write guard revision).
      - Passes on the revision's RTL (``make eco-bench-dmu_mask_guard``).
        The run fails on the ``dmu_coalesce`` RTL and on a guard without
        the ``cycle_start`` term, where the commit of the write served on E

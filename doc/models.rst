@@ -114,6 +114,96 @@ The model leaves out the following:
   enough for the order and loss checks. The apply model has the data.
 * A source that joins the region, reads, and the AXI path.
 
+Mask write guard revision
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mask write guard revision (``dmu_mask_guard``) carries its own
+version of the commit model in its patch, in which the leave's
+``SOURCE_MASK`` write is taken clock by clock. Each replica serves the
+write on one ``clk`` edge, at every offset from two edges before to two
+edges after the edge E that samples its second ``cycle_start``. The
+guard is decided from the state before the serving edge, as in the RTL,
+and refuses the write when a commit is open or waiting or when the edge
+samples ``cycle_start``. A commit that opens on E takes the mask held
+before E, while the receive links check records against the mask as
+written. A refused write leaves the mask unchanged and is repeated once
+``commit_done`` is high. The commit that it leaves with the leaving
+source takes that source's end record, which closes an empty cycle, so
+both replicas still apply the same records. The leaving chip samples its
+own ``cycle_start`` only after every replica has answered the write.
+This stands for the chip integration rule that keeps a changing
+source's records out of the queues (design review, M2).
+
+Covers show a write accepted between commits, a write refused on the
+edge that opens a commit, a write refused while a commit waits, and a
+refused write repeated. The patch applied to a copy of the
+``dmu_coalesce`` tree and run with ``run.sh`` gave the results below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Settings
+     - States
+     - Time (s)
+     - Outcome
+   * - ``commit``
+     -
+     - 15,427,276
+     - 168
+     - no error
+   * - ``commit_credit_delay``
+     - ``CREDIT_DELAY``, 1 write per cycle, no write in the leave
+     - 10,074,932
+     - 110
+     - no error
+   * - ``commit_mask_write``
+     - no guard, as released
+     - 7,856,929
+     - 68
+     - deadlock
+   * - ``commit_mask_done``
+     - guard on ``commit_done`` alone
+     - 7,852,357
+     - 70
+     - deadlock (design review, M1)
+
+In the trace of ``commit_mask_done``, replica 0 closes its first commit,
+and the edge that opens the second one also accepts the write. The new
+commit keeps source 2, whose end record the receive link then drops as
+foreign, and the commit never completes. The other counterexample runs
+stop as in the base, except that ``commit_no_reserve`` now reaches the
+deadlock of an end record dropped in the last design cycle before the
+lost record (2,297,535 states, 16 s), so that run accepts either
+outcome. The whole run takes about 13 minutes.
+
+These runs were made once and are not part of ``make model``:
+
+* With the write kept off the edge E, as in a model that takes the write
+  as one step, the guard on ``commit_done`` alone passes every check
+  (13,303,333 states in 144 s), and only the cover of the refusal on the
+  opening edge is not reached. Such a model cannot find the race.
+* With the write served on E alone, the covers of the write accepted
+  between commits and refused while a commit waits are not reached.
+  Without the repeat, its cover is not reached. A write that clears
+  source 1 instead of the leaving source fails the check that a commit
+  takes no source outside the board mask other than the leaving one.
+
+The other events of a replica have no clock in the model and can fall
+between any two edges, so offsets of one and two edges on the same side
+of E reach the same interleavings. Only the testbench times them. The
+leave has at most one write on the board per design cycle (none in
+``commit_credit_delay`` and ``commit_no_reserve``), to keep ``commit``
+within the time limit. A repeated write never meets a later
+``cycle_start``, because the model has two design cycles, and a join is
+not modelled.
+
+To run the revision's model, apply ``eco/dmu_mask_guard/murphi.patch``
+to a copy of the ``dmu_coalesce`` tree with ``patch -p1`` and run
+``model/murphi/run.sh`` there. You can also build the revision tree with
+``make eco-tree-dmu_mask_guard`` and run
+``make -C build/eco/dmu_mask_guard/model/murphi``.
+
 Apply path model
 ----------------
 
