@@ -23,7 +23,7 @@ dmu_coalesce,bench_read_rate,16
 dmu_coalesce,cell_area_um2,6592.73
 dmu_coalesce,core_area_um2,27207.4
 dmu_coalesce,die_area_um2,28742.4
-dmu_coalesce,eco_share_pct,0.370024
+dmu_coalesce,eco_share_pct,0.370085
 dmu_coalesce,excepted_endpoints,5180
 dmu_coalesce,exceptions,7
 dmu_coalesce,hold_slack_ns,0.0041
@@ -41,7 +41,7 @@ dmu_overrun,bench_read_rate,16
 dmu_overrun,cell_area_um2,6583.32
 dmu_overrun,core_area_um2,27207.4
 dmu_overrun,die_area_um2,28742.4
-dmu_overrun,eco_share_pct,0.0436545
+dmu_overrun,eco_share_pct,0.0436618
 dmu_overrun,excepted_endpoints,5180
 dmu_overrun,exceptions,7
 dmu_overrun,hold_slack_ns,0.0041
