@@ -175,3 +175,12 @@ Runs
      - 
      - 0 (router); deck passes
      - 13,764
+   * - 11 closing run of release 1.1 from a clean clone, all four levels (recorded)
+     - b9ecccb
+     - GDS and whole sign-off of ``dmu``, ``dmu_overrun``, ``dmu_coalesce`` and ``dmu_mask_guard``: SIGNOFF PASS at each; every own check passes; ``--release`` passes for the first three
+     - +13.4 (base), +0.8 (``dmu_mask_guard``), sign-off, SS
+     - 0
+     - +2.4 (base), +4.1 (``dmu_mask_guard``), sign-off, FF
+     - 0 (24.49% of resources used)
+     - 0 (router); deck passes
+     - 13,753 (base), 13,764 (``dmu_mask_guard``)

@@ -34,6 +34,24 @@ dmu_coalesce,setup_slack_ns,0.000765
 dmu_coalesce,synth_cells,41265
 dmu_coalesce,timed_endpoints,28716
 dmu_coalesce,wire_length_um,454176
+dmu_mask_guard,bench_apply_rate,4
+dmu_mask_guard,bench_commit_clocks,73
+dmu_mask_guard,bench_read_latency,5
+dmu_mask_guard,bench_read_rate,16
+dmu_mask_guard,cell_area_um2,6592.73
+dmu_mask_guard,core_area_um2,27207.4
+dmu_mask_guard,die_area_um2,28742.4
+dmu_mask_guard,eco_share_pct,0.370085
+dmu_mask_guard,excepted_endpoints,5180
+dmu_mask_guard,exceptions,7
+dmu_mask_guard,hold_slack_ns,0.0041
+dmu_mask_guard,max_delays_ns,12.829
+dmu_mask_guard,period_ns,0.943
+dmu_mask_guard,power_mw,161.697
+dmu_mask_guard,setup_slack_ns,0.000773
+dmu_mask_guard,synth_cells,41371
+dmu_mask_guard,timed_endpoints,28716
+dmu_mask_guard,wire_length_um,454363
 dmu_overrun,bench_apply_rate,4
 dmu_overrun,bench_commit_clocks,73
 dmu_overrun,bench_read_latency,5
