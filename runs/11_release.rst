@@ -44,7 +44,7 @@ Results
      - 176, 2 (0.37%)
    * - ``dmu_mask_guard``
      - SIGNOFF PASS, 28 checks
-     - running when this record was written
+     - PASS
      - +0.8 / +4.1
      - 0, 0 against ``dmu_coalesce``; 0.37% with it
 

@@ -177,7 +177,7 @@ Runs
      - 13,764
    * - 11 closing run of release 1.1 from a clean clone, all four levels (recorded)
      - b9ecccb
-     - GDS and whole sign-off of ``dmu``, ``dmu_overrun``, ``dmu_coalesce`` and ``dmu_mask_guard``: SIGNOFF PASS at each; every own check passes; ``--release`` passes for the first three
+     - GDS and whole sign-off of ``dmu``, ``dmu_overrun``, ``dmu_coalesce`` and ``dmu_mask_guard``: SIGNOFF PASS at each; every own check passes; ``--release`` passes for all four
      - +13.4 (base), +0.8 (``dmu_mask_guard``), sign-off, SS
      - 0
      - +2.4 (base), +4.1 (``dmu_mask_guard``), sign-off, FF

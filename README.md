@@ -11,26 +11,21 @@ a clock. The block is hardened flat as `dmu` in ASAP7 at 1.06 GHz
 
 <img src="runs/routed.png" width="560" alt="Routed dmu: bank row along the north edge, receive buffers at the south-east corner, write log at the south-west, pins on the south and west edges">
 
-**Release 1.1 (in progress).** Release 1.1 adds `dmu_mask_guard`, a
-metal-only revision of `dmu_coalesce` that refuses a `SOURCE_MASK` write
-while a commit is open or waiting (interface specification, section for
-the revision). It was built on run 09's `dmu_coalesce` database with 12
-spare cells rewired and no cell added, removed, moved, resized or
-swapped, and the sign-off passed every check but the record row, which
-only a recorded run gives (run 10, runs/10_mask_guard.rst). The closing
-run of all four levels from a clean checkout has not finished, so
-release 1.1 is not yet signed off.
-
-**Release 1.0** is commit d91deb3. All three of its levels are signed
-off: one `make signoff` on a clean clone of commit cb140a3, with `build/`
-linked to an empty folder, rebuilt the base `dmu` to GDS and gave
-SIGNOFF PASS, then built the two revisions `dmu_overrun` and
-`dmu_coalesce` as ECOs on that routed base and gave SIGNOFF PASS for
-each, and the project's own checks passed at every level. `signoff run
---release` then passed for each level. Every figure in the table below
-comes from that run (run 09 of the run records, recorded in
-runs/signoff.csv), on the RTL of commit 8717f47, which is frozen. The
-table is the base's; the revisions follow under Status.
+**Release 1.1.** All four levels are signed off. One `make signoff` on a
+clean clone of commit b9ecccb, with `build/` linked to an empty folder,
+rebuilt the base `dmu` to GDS and gave SIGNOFF PASS, then built the
+revisions `dmu_overrun`, `dmu_coalesce` and `dmu_mask_guard` as ECOs on
+their parents' routed databases and gave SIGNOFF PASS for each, and the
+project's own checks passed at every level. `signoff run --release` then
+passed for each level (run 11, runs/11_release.rst). `dmu_mask_guard` is
+a metal-only revision of `dmu_coalesce` that refuses a `SOURCE_MASK`
+write while a commit is open or waiting (interface specification,
+section for the revision): 12 spare cells are rewired, and no cell is
+added, removed, moved, resized or swapped. The base and the first two
+revisions reproduced run 09 figure for figure, so the table below, from
+run 09 on the RTL of commit 8717f47 (frozen), holds for release 1.1. The
+table is the base's; the revisions follow under Status. Release 1.0 is
+commit d91deb3.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -121,10 +116,11 @@ equal.
 | `dmu` | SIGNOFF PASS, release PASS | +13.4 / +2.4 | | all pass |
 | `dmu_overrun` | SIGNOFF PASS, release PASS | +2.4 / +4.1 | 21, 0 (0.04%) | all pass |
 | `dmu_coalesce` | SIGNOFF PASS, release PASS | +0.8 / +4.1 | 176, 2 (0.37%) | all pass; apply loop +13.5 ps |
-| `dmu_mask_guard` | run 10: all checks pass but the record row; release not run | +0.8 / +4.1 | 0, 0 against `dmu_coalesce` (0.37% with it, against the base) | all pass; apply loop +13.5 ps |
+| `dmu_mask_guard` | SIGNOFF PASS, release PASS | +0.8 / +4.1 | 0, 0 against `dmu_coalesce` (0.37% with it, against the base) | all pass; apply loop +13.5 ps |
 
-The first three rows are run 09's; the last is run 10's, on run 09's
-`dmu_coalesce` database.
+Run 11 gave these verdicts for all four levels; the figures of the first
+three rows are run 09's, which run 11 repeated, and those of the last
+are run 11's, equal to run 10's.
 
 ## Building and testing
 
