@@ -14,6 +14,7 @@ include flow/handoff.mk
 include eco/eco.mk
 include eco/patch.mk
 include eco/layout.mk
+include fast/fast.mk
 
 # protocol models (rumur), outside CI
 model:

@@ -1,0 +1,63 @@
+# Faster grade dmu_fast: the function of dmu_mask_guard at 833 ps, a new
+# implementation from synthesis to GDS in the base's outline and pins.
+#
+# The grade is built and judged inside a tree of its own: a copy of the
+# dmu_mask_guard tree (the base RTL with the three revisions' patches, and
+# the bench, cases and model as released), the base's flow scripts, and
+# the files under fast/tree laid over them. Those files are the grade's
+# own settings: its design JSON with 833 and 1666 ps clocks, its
+# constraints, its synthesis settings and the stages whose choices differ
+# from the base's. The stages run from the tree's root with the base's
+# make rules, so a script that the released levels read is never edited
+# for the grade. The layout is built in the tree's build/flow.
+
+FAST_TREE ?= build/fast
+FAST_OVERLAY ?= fast/tree
+FAST_THREADS ?= 8
+FAST_FLOW = build/flow
+FAST_DB = $(FAST_TREE)/$(FAST_FLOW)
+FAST_SCRIPTS = $(wildcard flow/*.tcl flow/*.mk scripts/*.py scripts/*.tcl scripts/*.sh tb/*.mk tb/*.v)
+FAST_OVERLAY_FILES := $(shell find $(FAST_OVERLAY) -type f)
+# cells that synthesis may not map to, on make's command line as in the
+# base's rules
+FAST_DONT_USE ?= $(FLOW_DONT_USE)
+FAST_MAKE = $(MAKE) --no-print-directory -C $(FAST_TREE) -f flow/flow.mk -f flow/backend.mk SHELL=/bin/bash \
+  FLOW_BUILD=$(FAST_FLOW) FLOW_THREADS=$(FAST_THREADS) FLOW_DONT_USE="$(FAST_DONT_USE)"
+
+# Copy the tree without its build folder, and keep a file's date where its
+# content did not change, so that make and the stages' digests see only
+# real changes.
+FAST_COPY = rsync -a --checksum --delete --exclude /.tree --exclude /build
+
+.PHONY: fast-tree fast-synth fast-floorplan fast-global_place fast-place fast-cts fast-groute \
+  fast-route fast-eco fast-finish fast-gds fast-early fast-ci fast-classes
+
+$(FAST_TREE)/.tree: $(ECO_BUILD)/dmu_mask_guard/.patched $(FAST_SCRIPTS) $(FAST_OVERLAY_FILES) fast/fast.mk
+	rm -rf $(FAST_TREE).new
+	mkdir -p $(FAST_TREE).new
+	rsync -a --exclude /.patched --exclude /build --exclude '/flow/*' $(ECO_BUILD)/dmu_mask_guard/ $(FAST_TREE).new/
+	cp -a --parents $(FAST_SCRIPTS) $(FAST_TREE).new/
+	cp -a $(FAST_OVERLAY)/. $(FAST_TREE).new/
+	mkdir -p $(FAST_TREE)
+	$(FAST_COPY) $(FAST_TREE).new/ $(FAST_TREE)/
+	rm -rf $(FAST_TREE).new
+	touch $@
+
+fast-tree: $(FAST_TREE)/.tree
+
+# stages, by the base's rules inside the tree
+fast-synth fast-floorplan fast-global_place fast-place fast-cts fast-groute fast-route fast-eco fast-finish fast-gds: \
+  fast-%: $(FAST_TREE)/.tree
+	+$(FAST_MAKE) $*
+
+# Worst slack by clock pair and port class, the apply loop and the
+# endpoints under 0, at the slow corner on one stage's database. A placed
+# database is timed on estimated wires with ideal clocks, a later one with
+# its propagated tree, and a routed one on its SPEF.
+FAST_CLASSES_STAGE ?= place
+fast-classes: $(FAST_TREE)/.tree
+	cd $(FAST_TREE) && CLASSES_DB=$(FAST_FLOW)/$(FAST_CLASSES_STAGE).odb \
+	  CLASSES_SPEF=$(if $(filter route eco final,$(FAST_CLASSES_STAGE)),$(FAST_FLOW)/$(FAST_CLASSES_STAGE).spef) \
+	  CLASSES_TREE=$(if $(filter place global_place,$(FAST_CLASSES_STAGE)),0,1) CLASSES_SDC=constraints/dmu_func.sdc CLASSES_MODULES=$(FAST_FLOW)/modules.txt \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -threads 4 -exit scripts/report_slack_classes.tcl \
+	  2>&1 | tee $(FAST_FLOW)/reports/classes_$(FAST_CLASSES_STAGE).txt | grep -E "^(class|  |endpoints|apply|FAIL)"
