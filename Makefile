@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 SIGNOFF_OUT = build/signoff-runs
 
-.PHONY: all model bench coverage early ci signoff check-faults apply-loop apply-loop-faults clean
+.PHONY: all model bench coverage early ci ci-parts signoff check-faults apply-loop apply-loop-faults clean
 
 all: place
 
@@ -31,7 +31,15 @@ coverage:
 early: $(FLOW_BUILD)/global_place.odb
 	signoff run signoff/dmu.toml --early $(FLOW_BUILD)/global_place.odb
 
-ci: bench eco-ci flow-ci early
+# CI's parts run side by side: the bench with coverage and mutants, the
+# revisions' design and bench checks, and the flows of dmu and dmu_fast
+# through global placement with their early sign-off. Each part keeps its
+# log whole in the output.
+CI_JOBS = 4
+ci:
+	$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=target ci-parts
+
+ci-parts: bench eco-ci flow-ci early fast-ci
 
 # Whole sign-off on the routed database and its GDS, then the project's own
 # checks: floorplan, pins and chains, SLVT share, clock skew, the apply loop

@@ -512,3 +512,99 @@ The two clocks are related, and every path between them is a single
 ``clk`` period. 20 ps of pin skew is added to the setup and hold
 uncertainty of those paths. The SRAMs have typical views only and get a
 10% derate.
+
+Faster grade
+------------
+
+``dmu_fast`` implements the function of the last delivered revision,
+``dmu_mask_guard`` (the base RTL with the three revisions' patches,
+ID 0x444D0210), at 833 ps on ``clk`` and 1666 ps on ``aclk``, in the
+base's outline, pin sides, pin layers and pin order. It is a new
+implementation from synthesis to GDS. The released levels keep their
+files: the grade is built in a tree of its own (``make fast-tree``), a
+copy of the ``dmu_mask_guard`` tree with the base's flow scripts and the
+grade's own files from ``fast/tree`` laid over them, and the base's make
+rules run inside it (``make fast-STAGE``). Those own files are the design
+JSON, the functional and flow constraints, the synthesis settings and
+the stages whose choices differ from the base's.
+
+Budgets at 833 ps
+~~~~~~~~~~~~~~~~~
+
+The ports keep the requirement's delays, which are the neighbours' own
+and do not shrink with the period. Each class loses the whole change of
+its period:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Budget outside
+     - Left inside at 943 ps
+     - Left inside at 833 ps
+   * - ``clk`` to ``clk``
+     - 
+     - 915 ps
+     - 805 ps
+   * - ``clk`` to ``aclk`` and back (one ``clk`` period, 48 ps of uncertainty)
+     - 
+     - 895 ps
+     - 785 ps
+   * - ``aclk`` to ``aclk``
+     - 
+     - 1858 ps
+     - 1638 ps
+   * - read and write ports, in and out
+     - 380 ps
+     - 535 ps
+     - 425 ps
+   * - links, in and out
+     - 470 ps
+     - 445 ps
+     - 335 ps
+   * - ``cycle_start`` in, ``commit_done`` out
+     - 500 ps
+     - 415 ps
+     - 305 ps
+   * - AXI4-Lite and ``err_irq`` (``aclk``)
+     - 940 ps
+     - 918 ps
+     - 698 ps
+   * - scan ports in functional mode (30% of the period)
+     - 283 ps, then 250 ps
+     - 632 ps
+     - 555 ps
+   * - apply loop (one ``clk`` period)
+     - 
+     - 915 ps
+     - 805 ps
+
+Each figure inside is the period less the budget outside and the setup
+uncertainty (28 ps, 48 ps between the clocks). A port path also loses the
+tree's on-chip variation: its budget counts from the tree's mean
+arrival, and no common path is credited between a port's reference
+register and its capturing register, so 5% on each side of the
+insertion delay costs a port path about 38 ps at 380 ps of insertion
+(run 12).
+
+Thresholds
+~~~~~~~~~~
+
+Synthesis maps with the base's flavours at 833 ps. At the start of global
+placement every logic cell in RVT moves to the LVT cell of the same
+footprint and pins, so that the placer and every repair time the cells
+that stay; repair takes SLVT where a path needs it. Flops and clock
+buffers are LVT, as in the base. The RTL's clock gates keep their
+flavour, because the tree stage trims them by flavour, and so do the
+spare cells. SLVT must stay at or under 35% of the cells
+(``scripts/check_vt_share.py``). A synthesis that may not map to RVT at
+all was tried too: its logic was faster, but hold repair then put more
+buffers on the read ports' input trunks, and after the tree its read
+inputs were 26 ps worse (run 12).
+
+Floorplan
+~~~~~~~~~
+
+The grade keeps the base's floorplan unchanged: the outline, the bank
+row and the two-port buffers in the base's places, the pins, the grid
+and the spare clusters come from the base's scripts.

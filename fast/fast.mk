@@ -30,7 +30,7 @@ FAST_MAKE = $(MAKE) --no-print-directory -C $(FAST_TREE) -f flow/flow.mk -f flow
 FAST_COPY = rsync -a --checksum --delete --exclude /.tree --exclude /build
 
 .PHONY: fast-tree fast-synth fast-floorplan fast-global_place fast-place fast-cts fast-groute \
-  fast-route fast-eco fast-finish fast-gds fast-early fast-ci fast-classes
+  fast-route fast-eco fast-finish fast-gds fast-early fast-ci fast-classes fast-signoff
 
 $(FAST_TREE)/.tree: $(ECO_BUILD)/dmu_mask_guard/.patched $(FAST_SCRIPTS) $(FAST_OVERLAY_FILES) fast/fast.mk
 	rm -rf $(FAST_TREE).new
@@ -61,3 +61,36 @@ fast-classes: $(FAST_TREE)/.tree
 	  CLASSES_TREE=$(if $(filter place global_place,$(FAST_CLASSES_STAGE)),0,1) CLASSES_SDC=constraints/dmu_func.sdc CLASSES_MODULES=$(FAST_FLOW)/modules.txt \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -threads 4 -exit scripts/report_slack_classes.tcl \
 	  2>&1 | tee $(FAST_FLOW)/reports/classes_$(FAST_CLASSES_STAGE).txt | grep -E "^(class|  |endpoints|apply|FAIL)"
+
+# constraints and taps on the placed database
+fast-early: fast-global_place
+	cd $(FAST_TREE) && signoff run signoff/dmu_fast.toml --early $(FAST_FLOW)/global_place.odb
+
+# CI: the grade's flow through global placement, its floorplan and scan
+# check, and the early sign-off on the placed database
+fast-ci: fast-global_place
+	cd $(FAST_TREE) && python3 scripts/check_floorplan.py $(FAST_FLOW)/global_place.odb
+	+$(MAKE) --no-print-directory fast-early
+
+# Whole sign-off of the grade inside its tree, then the project's own
+# checks on its layout, as for dmu: floorplan and scan, SLVT share, clock
+# skew, the apply loop on the routed wires at SS, scan shift through every
+# chain and four-state. Every part runs, and the target fails if any part
+# failed. SIGNOFF_FLAGS=--record renews the tree's record, whose row
+# runs/signoff.csv takes.
+FAST_CHECKS = build/fast-checks
+fast-signoff: fast-gds
+	@failed=""; \
+	(cd $(FAST_TREE) && signoff run signoff/dmu_fast.toml -j 8 $(SIGNOFF_FLAGS) \
+	  --out build/signoff-runs/signoff) || failed="$$failed signoff"; \
+	(cd $(FAST_TREE) && python3 scripts/check_floorplan.py $(FAST_FLOW)/final.odb) || failed="$$failed floorplan"; \
+	python3 scripts/check_vt_share.py $(FAST_DB)/final.def || failed="$$failed vt_share"; \
+	$(MAKE) --no-print-directory skew SKEW_DB=$(FAST_DB)/final.odb SKEW_SPEF=$(FAST_DB)/final.spef \
+	  SKEW_OUT=$(FAST_CHECKS)/skew || failed="$$failed skew"; \
+	$(MAKE) --no-print-directory apply-loop FLOW_BUILD=$(FAST_DB) APPLY_LOOP_DB=$(FAST_DB)/final.odb \
+	  APPLY_LOOP_SPEF=$(FAST_DB)/final.spef APPLY_LOOP_SDC=$(FAST_TREE)/constraints/dmu_func.sdc \
+	  || failed="$$failed apply_loop"; \
+	$(MAKE) --no-print-directory scan-shift four-state NETLIST_DB=$(FAST_DB)/final.odb \
+	  NETLIST_BUILD=$(FAST_CHECKS)/netlist || failed="$$failed netlist_sim"; \
+	if [ -n "$$failed" ]; then echo "dmu_fast failed:$$failed"; exit 1; fi; \
+	echo "dmu_fast: signoff command and own checks finished; see the verdict above"

@@ -5,6 +5,23 @@ read_views
 load_stage global_place
 file mkdir $build/reports
 
+# Threshold flavours: logic that synthesis mapped to RVT moves to the LVT
+# cell of the same footprint and pins. Repair then takes SLVT where a path
+# needs it. The RTL's clock gates keep their flavour for the tree stage,
+# and the spare cells, which nothing may touch, keep theirs.
+set swapped 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^(.*)_ASAP7_75t_R$} [[$inst getMaster] getName] -> cell]} continue
+    if {[string match ICG* $cell] || [$inst isDoNotTouch]} continue
+    set master [[ord::get_db] findMaster ${cell}_ASAP7_75t_L]
+    if {$master eq "NULL"} {
+        error "no LVT cell for ${cell}_ASAP7_75t_R"
+    }
+    $inst swapMaster $master
+    incr swapped
+}
+puts "moved $swapped cells from RVT to LVT"
+
 # Split the tie nets
 # Synthesis leaves one tie cell for each constant, with up to 327 loads
 # across the core. Each load gets a tie cell beside it.
