@@ -590,10 +590,13 @@ insertion delay costs a port path about 38 ps at 380 ps of insertion
 Thresholds
 ~~~~~~~~~~
 
-Synthesis maps with the base's flavours at 833 ps. At the start of global
-placement every logic cell in RVT moves to the LVT cell of the same
-footprint and pins, so that the placer and every repair time the cells
-that stay; repair takes SLVT where a path needs it. Flops and clock
+Synthesis maps with the base's flavours at 833 ps. At the start of
+detailed placement, before any repair, every logic cell in RVT moves to
+the LVT cell of the same footprint and pins; repair then takes SLVT
+where a path needs it. A run that moved them before global placement
+instead, together with heavier weights on critical nets and 40 ps more
+on each port budget before the tree, left ``cycle_start`` 12.7 ps worse
+at global route (run 12). Flops and clock
 buffers are LVT, as in the base. The RTL's clock gates keep their
 flavour, because the tree stage trims them by flavour, and so do the
 spare cells. SLVT must stay at or under 35% of the cells

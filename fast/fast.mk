@@ -94,3 +94,14 @@ fast-signoff: fast-gds
 	  NETLIST_BUILD=$(FAST_CHECKS)/netlist || failed="$$failed netlist_sim"; \
 	if [ -n "$$failed" ]; then echo "dmu_fast failed:$$failed"; exit 1; fi; \
 	echo "dmu_fast: signoff command and own checks finished; see the verdict above"
+
+# Hand-off views of the grade, written inside its tree, so that its own
+# constraints resolve, into the folder that holds the released levels'
+# views. make handoff then compares its pins with the base's.
+HANDOFF_LEVELS += dmu_fast
+HANDOFF_SOURCE_dmu_fast = $(FAST_DB)/final
+.PHONY: handoff-dmu_fast
+handoff-dmu_fast: $(FAST_TREE)/.tree
+	+$(MAKE) --no-print-directory -C $(FAST_TREE) -f flow/handoff.mk SHELL=/bin/bash \
+	  HANDOFF_BASE=dmu_fast HANDOFF_REVISIONS= HANDOFF_LEVELS=dmu_fast FLOW_BUILD=$(FAST_FLOW) \
+	  HANDOFF_OUT=$(abspath $(HANDOFF_OUT)) handoff-dmu_fast

@@ -15,8 +15,9 @@ HANDOFF_SCRIPTS = flow/handoff.tcl flow/common.tcl
 HANDOFF_PIN_FAULT = tests/cases/handoff_pins_swapped.pins
 
 # Routed database and GDS of a level, without their extension. The base
-# comes from the flow, each revision from its ECO stage.
-handoff_source = $(if $(filter $(HANDOFF_BASE),$(1)),$(FLOW_BUILD)/final,$(ECO_BUILD)/$(1)/flow/final)
+# comes from the flow, each revision from its ECO stage, and a level built
+# elsewhere names its own in HANDOFF_SOURCE_level.
+handoff_source = $(if $(filter $(HANDOFF_BASE),$(1)),$(FLOW_BUILD)/final,$(or $(HANDOFF_SOURCE_$(1)),$(ECO_BUILD)/$(1)/flow/final))
 
 # Views of a level, in the order in which they are written
 handoff_views = $(1).odb $(1).gds $(1).pins $(1).lef $(1).v $(1).spef \

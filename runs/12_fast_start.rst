@@ -202,3 +202,100 @@ needs it, the RTL's clock gates and the spares as synthesized. Its SLVT
 share stays near 8%, far under the 35% limit. ``cycle_start`` stays the
 worst class after the tree in all three, on a path that is SLVT already;
 it needs placement and the tree, not flavours.
+
+Placement with the tree's share (12d, failed)
+---------------------------------------------
+
+12d tried to give placement the share that the tree takes from the port
+paths. On 12a's netlist it moved the RVT cells to LVT before global
+placement, so that the placer timed the cells that stay, weighted the
+critical nets up to five times (``-timing_driven_net_weight_max 5``,
+the placer's default is 1.9), and added 40 ps to every ``clk`` port
+budget in the flow constraints until the tree is built.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 12c
+     - 12d
+   * - Placement: ``cycle_start`` (functional budgets)
+     - -4.1 (10)
+     - -8.3 (12)
+   * - Placement: ``clk`` to ``clk``
+     - +32.6
+     - +10.5
+   * - Placement: link output, ``commit_done``
+     - +6.5, +24.0
+     - +25.4, +58.2
+   * - Tree: worst slack (flow)
+     - -47.7
+     - -37.3
+   * - Global route: worst slack (flow)
+     - -9.1
+     - -21.8 (``cycle_start``)
+   * - Global route: TNS (flow)
+     - -98.6
+     - -340.8
+   * - Global route: worst hold (flow, both corners)
+     - -18.4 (``scan_in[6]``)
+     - +7.6
+
+Repair spent its effort on the ports that it could mend and left
+``cycle_start``, whose path is SLVT from end to end, 12.7 ps worse at
+global route, with internal paths tighter. The idea is not taken.
+
+Detailed route
+--------------
+
+12a and 12c were routed with the base's route stage (12 threads, one
+route at a time), 12a to judge how far global route's figures hold.
+Classes on each route stage's extraction, propagated clocks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - 12a routed
+     - 12c routed
+   * - ``clk`` to ``clk``
+     - +0.9
+     - +34.2
+   * - ``clk`` to ``aclk``, ``aclk`` to ``clk``
+     - +161.6, +55.6
+     - +260.1, +136.4
+   * - ``aclk`` to ``aclk``
+     - +922.7
+     - +1062.6
+   * - read input, output
+     - +27.8, +51.2
+     - +27.7, +59.5
+   * - write input, output
+     - +6.0, +75.3
+     - +9.9, +123.5
+   * - link input, output
+     - +73.7, +22.7
+     - +50.4, +30.7
+   * - ``cycle_start``
+     - -20.6 (29)
+     - -9.7 (20)
+   * - ``commit_done``
+     - +42.3
+     - +49.1
+   * - AXI4-Lite input, output
+     - +420.8, +374.4
+     - +435.3, +397.3
+   * - apply loop
+     - +22.2
+     - +34.2
+   * - endpoints under 0
+     - 29
+     - 20
+   * - worst hold (flow, both corners)
+     - -0.3
+     - -2.4
+
+Both routes ended with 0 violations. The routed figures stay within
+1.4 ps of global route's on the worst path, so global route is a fair
+judge here. After routing, 12c misses only ``cycle_start``, by 9.7 ps on
+20 endpoints. 12c's database goes on to the ECO stage.
