@@ -43,7 +43,8 @@ ci-parts: bench eco-ci flow-ci early fast-ci
 
 # Whole sign-off on the routed database and its GDS, then the project's own
 # checks: floorplan, pins and chains, SLVT share, clock skew, the apply loop
-# and the netlist simulations, then the same for each ECO revision. Every
+# and the netlist simulations, then the same for each ECO revision and for
+# the faster grade dmu_fast, which builds in its own tree. Every
 # part runs, and the target fails if any part failed.
 # Give SIGNOFF_FLAGS=--record to renew runs/signoff.csv.
 SIGNOFF_FLAGS =
@@ -59,6 +60,7 @@ signoff: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds
 	for revision in $(ECO_REVISIONS); do \
 	  $(MAKE) --no-print-directory eco-signoff-$$revision || failed="$$failed $$revision"; \
 	done; \
+	$(MAKE) --no-print-directory fast-signoff || failed="$$failed dmu_fast"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; \
 	echo "signoff command and own checks finished at every level; see the verdicts above"
 

@@ -7,7 +7,10 @@ case, the fix that the plan took, the test or run that covers it, and
 its result in the whole sign-off run of the routed block (run 05 of the
 run records). A second review added the cases S1 to S4. The revision
 ``dmu_mask_guard`` was reviewed in the same way, and its cases M1 to M3
-give their results from the revision's own bench runs.
+give their results from the revision's own bench runs. The plan's section
+on the faster grade ``dmu_fast`` was reviewed in the same way, and its
+cases F1 to F4 give their results from the grade's runs 12 to 14 and its
+sign-off run (run 13).
 
 .. list-table::
    :header-rows: 1
@@ -218,3 +221,59 @@ give their results from the revision's own bench runs.
        ``rst_n`` and with ``rst_n`` falling before and after the serving
        edge.
      - Passes on the revision's RTL (``make eco-bench-dmu_mask_guard``).
+   * - F1
+     - A first draft scaled the port budgets with the period (336 ps of
+       input delay on the read ports at 833 ps). The switch keeps its
+       380 ps, so the chip path from its register to ``rd0_req_addr``'s
+       capture needs 877 ps against 833 ps while both blocks pass their
+       own sign-off.
+     - high
+     - The grade's locked limits and constraints keep the requirement's
+       delays (380, 470, 500 and 940 ps); every port path loses the whole
+       110 ps (220 ps on AXI4-Lite).
+     - Sign-off of ``dmu_fast``: port budgets, constraints and setup at SS.
+     - The ``sdc`` and ``constrained`` checks pass with the requirement's
+       delays, and port skew is 12.9 ps (run 13). Setup at SS misses by
+       19.1 ps on ``cycle_start`` (30 endpoints), so the grade is not
+       signed off; it stands in signoff/pending.
+   * - F2
+     - A first draft built the grade from the unpatched base RTL. On a
+       four-chip board with ``SOURCE_MASK`` 0x000F, chip 3 leaves during a
+       commit, software writes 0x0007, the base accepts it, and the
+       commit never completes.
+     - high
+     - The grade is the base RTL with the three revisions' patches, as
+       make builds ``dmu_mask_guard`` (ID 0x444D0210), judged with the
+       locked bench and the revisions' bench and case patches.
+     - The locked bench with the three patches, on the grade's RTL and
+       netlists at 833 ps, the mask guard and overrun runs among them.
+     - Bench (16 runs), coverage (99.4% of lines, 98.1% of branches),
+       mutants, equivalence, the RTL match and the gate-level benches
+       pass in the grade's sign-off run (run 13); the read rate, latency,
+       apply rate and commit figures equal the base's (16, 5, 4.00, 73).
+   * - F3
+     - A first draft let a shared stage change if every level was built
+       and signed off again, which cannot show that no delivered layout
+       changed.
+     - high
+     - The grade lives in a tree of its own with its own design JSON,
+       constraints, synthesis settings and stages (``fast/tree``); the
+       files that the released levels read stay as released.
+     - The closing run's record: the released levels' inputs against
+       release 1.1, and their figures against run 11.
+     - Since release 1.1 (b9ecccb) the released levels' inputs changed
+       only in make rules: ``make ci`` runs its parts side by side, and
+       ``flow/handoff.mk`` takes a level's source from
+       ``HANDOFF_SOURCE_level``. No RTL, patch, constraint, flow script or
+       setting of theirs changed (``git diff --stat b9ecccb``). The
+       closing run that compares their figures with run 11 has not run.
+   * - F4
+     - A first draft said that every path loses 110 ps; ``aclk`` to
+       ``aclk`` paths lose 220 ps, and ``cycle_start`` and ``commit_done``
+       were not listed.
+     - low
+     - The plan lists the budgets by clock pair and port class.
+     - The grade's run records give the worst slack at SS by clock pair
+       and port class (``make fast-classes``).
+     - Runs 12, 13 and 14 give the table at placement, after the tree,
+       after routing and after the ECO stage.

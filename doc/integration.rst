@@ -398,6 +398,44 @@ tree against ``dmu_coalesce``, and setup at SS (+0.8 ps) and hold at FF
 (+4.1 ps) stay those of ``dmu_coalesce``. The guard's own path from
 ``cycle_start`` keeps +8.7 ps of setup at SS.
 
+Faster grade ``dmu_fast``
+-------------------------
+
+``dmu_fast`` is the function of ``dmu_mask_guard`` (ID 0x444D0210,
+registers and behaviour unchanged, so software is the same) implemented
+again for 833 ps on ``clk`` and 1666 ps on ``aclk``, in the same outline,
+pin sides, pin layers and pin order, so that it drops into the same
+place. It is not an ECO of the released layout: its cells, placement,
+tree and wires are its own.
+
+It is not signed off. At 833 ps its sign-off run (run 13) passes every
+check but slack: setup at SS misses by 19.1 ps on ``cycle_start``, on 30
+endpoints of the sequencer's commit state, and hold at FF by 0.4 ps on
+one SRAM write data pin. Each stands in signoff/pending. Do not plan
+with the grade at 1.2 GHz until a later run signs it off.
+
+What differs for integration:
+
+* Clocks: 833 ps and 1666 ps, with the same relation between them, the
+  same 20 ps of skew allowed between the two pins and the same
+  uncertainty and derates.
+* Port budgets: the same delays outside the block as the base's (380,
+  470, 500 and 940 ps), so the time inside shrinks by 110 ps (220 ps on
+  AXI4-Lite). Your launch and capture registers keep the same budgets.
+* Power: 183.4 mW at TT on the bench's workload, 164.0 mW of it the
+  SRAMs' at the specification's 3.4 mW a bank and 4.53 mW a two-port
+  SRAM; static drop 1.12% (run 13).
+* Threshold flavours: 78.2% LVT, 13.6% RVT, 8.2% SLVT of the cells, so
+  the grade leaks more than the base.
+* Views: ``make handoff-dmu_fast`` writes them into
+  ``build/handoff/dmu_fast`` inside the grade's tree, with the grade's
+  own constraints, and ``make handoff`` compares its LEF pins and pin
+  order with the base's. Its timing models are ``dmu_fast_slow.lib`` and
+  ``dmu_fast_fast.lib`` in that folder. The base's own fast-corner model
+  is also named ``dmu_fast.lib``, in ``build/handoff/dmu``; the folder
+  tells them apart. The views of the grade have not been written yet,
+  and its LEF has not been compared.
+
 Estimates and unchecked items
 -----------------------------
 

@@ -610,4 +610,26 @@ Floorplan
 
 The grade keeps the base's floorplan unchanged: the outline, the bank
 row and the two-port buffers in the base's places, the pins, the grid
-and the spare clusters come from the base's scripts.
+and the spare clusters come from the base's scripts. No macro moved: no
+path report gave a reason. ``cycle_start`` enters on the west edge and
+its capturing registers, the sequencer's commit state, lie 190 um away
+beside the receive links. Holding those 37 registers 60 um nearer the
+pin during global placement was tried and lost after the tree, because
+the gates that take the pin stayed beside it (run 14), so it is not
+taken.
+
+Repair after routing
+~~~~~~~~~~~~~~~~~~~~
+
+The grade's ECO stage keeps the base's clock trim and its sizing pass,
+then repairs setup once more with buffers allowed, both with 5 ps of
+margin, and hold with 4 ps.
+
+The port budgets count from the register nearest the tree's mean
+arrival. Sign-off times one corner at a time and takes the register
+nearest that corner's mean; the flow's sessions load both corners and
+take the register nearest the mean at both. On the grade the two picks
+put ``cycle_start`` 19 ps apart (run 15), so a repair of port paths
+after the tree does not see sign-off's figure. ``make fast-classes``
+times one stage at SS alone, as sign-off does, and the run records use
+it.

@@ -53,12 +53,14 @@ fast-synth fast-floorplan fast-global_place fast-place fast-cts fast-groute fast
 # Worst slack by clock pair and port class, the apply loop and the
 # endpoints under 0, at the slow corner on one stage's database. A placed
 # database is timed on estimated wires with ideal clocks, a later one with
-# its propagated tree, and a routed one on its SPEF.
+# its propagated tree, and a routed one on its SPEF. FAST_CLASSES_SDC
+# names other constraints, by a path from the tree or an absolute one.
 FAST_CLASSES_STAGE ?= place
+FAST_CLASSES_SDC ?= constraints/dmu_func.sdc
 fast-classes: $(FAST_TREE)/.tree
 	cd $(FAST_TREE) && CLASSES_DB=$(FAST_FLOW)/$(FAST_CLASSES_STAGE).odb \
 	  CLASSES_SPEF=$(if $(filter route eco final,$(FAST_CLASSES_STAGE)),$(FAST_FLOW)/$(FAST_CLASSES_STAGE).spef) \
-	  CLASSES_TREE=$(if $(filter place global_place,$(FAST_CLASSES_STAGE)),0,1) CLASSES_SDC=constraints/dmu_func.sdc CLASSES_MODULES=$(FAST_FLOW)/modules.txt \
+	  CLASSES_TREE=$(if $(filter place global_place,$(FAST_CLASSES_STAGE)),0,1) CLASSES_SDC=$(FAST_CLASSES_SDC) CLASSES_MODULES=$(FAST_FLOW)/modules.txt \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -threads 4 -exit scripts/report_slack_classes.tcl \
 	  2>&1 | tee $(FAST_FLOW)/reports/classes_$(FAST_CLASSES_STAGE).txt | grep -E "^(class|  |endpoints|apply|FAIL)"
 

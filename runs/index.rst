@@ -184,3 +184,75 @@ Runs
      - 0 (24.49% of resources used)
      - 0 (router); deck passes
      - 13,753 (base), 13,764 (``dmu_mask_guard``)
+   * - 12a ``dmu_fast``: the base's flow at 833 ps
+     - 9cc93a5
+     - detailed route
+     - -20.6 (``cycle_start``, route stage's extraction)
+     - -308.4 (flow)
+     - -0.3 (flow, both corners)
+     - 0
+     - 0 (router)
+     - 14,002
+   * - 12b ``dmu_fast``: synthesis without RVT (trial)
+     - 9cc93a5
+     - clock tree
+     - -52.3 (``cycle_start``, estimated wires)
+     - 
+     - 
+     - 
+     - 
+     - 13,929
+   * - 12c ``dmu_fast``: logic moved to LVT (taken)
+     - 6a1f454
+     - detailed route
+     - -9.7 (``cycle_start``, route stage's extraction)
+     - -95.4 (flow)
+     - -2.4 (flow, both corners)
+     - 0
+     - 0 (router)
+     - 14,012
+   * - 12d ``dmu_fast``: placement with the tree's share (failed)
+     - 6a1f454
+     - global route
+     - -21.8 (flow)
+     - -340.8 (flow)
+     - +7.6 (flow)
+     - 
+     - 
+     - 
+   * - 13 ``dmu_fast``: ECO stage, GDS, whole sign-off
+     - 7c1d515
+     - ECO, GDS, whole sign-off: SIGNOFF FAIL on slack (and record, without ``--record``); own skew check fails at FF
+     - -19.1 (sign-off, SS)
+     - -356.3 (sign-off)
+     - -0.4 (sign-off, FF)
+     - 
+     - 0 (router); deck passes
+     - 14,019
+   * - 14 ``dmu_fast``: ``cycle_start``'s registers nearer the pin (failed)
+     - 7c1d515
+     - global route
+     - -41.3 (flow)
+     - -1,108.7 (flow)
+     - -2.1 (flow)
+     - 
+     - 
+     - 
+   * - 14b ``dmu_fast``: ABC's area script (failed)
+     - 7c1d515
+     - clock tree
+     - -63.6 (``cycle_start``, estimated wires)
+     - 
+     - 
+     - 
+     - 
+     - 13,887
+   * - 15 ``dmu_fast``: ECO against sign-off's reference (failed)
+     - 7c1d515
+     - ECO, fill, GDS
+     - -21.4 (``cycle_start``, final extraction)
+     - -425.6 (flow)
+     - 
+     - 
+     - 
+     - 

@@ -11,6 +11,23 @@ a clock. The block is hardened flat as `dmu` in ASAP7 at 1.06 GHz
 
 <img src="runs/routed.png" width="560" alt="Routed dmu: bank row along the north edge, receive buffers at the south-east corner, write log at the south-west, pins on the south and west edges">
 
+**Release 1.2, in progress.** A faster grade, `dmu_fast`, implements
+the function of `dmu_mask_guard` again for 1.2 GHz (833 ps on `clk`,
+1666 ps on `aclk`) in the same outline, pin sides, pin layers and pin
+order, from synthesis to GDS in a tree of its own (fast/). It is **not
+signed off**: its sign-off run (run 13, on the stages of commit 7c1d515)
+passes every check but slack, with setup at SS 19.1 ps short on
+`cycle_start` and hold at FF 0.4 ps short on one SRAM pin, and the own
+skew check finds two gated branches about 1 ps over the FF budget. Three
+attempts at 833 ps (runs 12 to 14) and an ECO timed against sign-off's
+reference register (run 15) did not close it, so those items stand in
+signoff/pending. By the flow's own timing at SS on run 13's final
+database, the grade meets 855 ps on `clk` and 1710 ps on `aclk`
+(1.17 GHz); sign-off was not run at that period, and the hold miss does
+not depend on the period. The closing run of release 1.2 (all five
+levels from a clean checkout) has not run, so release 1.1 below is the
+current release.
+
 **Release 1.1.** All four levels are signed off. One `make signoff` on a
 clean clone of commit b9ecccb, with `build/` linked to an empty folder,
 rebuilt the base `dmu` to GDS and gave SIGNOFF PASS, then built the
@@ -49,6 +66,26 @@ commit d91deb3.
 | Cells | about 48,000 planned | 41,052 synthesized; 48,076 placed and routed (fill and taps left out) | sign-off |
 | Power | none given | 161.7 mW at TT on the workload, 145.2 mW of it the SRAMs' | sign-off |
 
+Targets of the faster grade `dmu_fast` against its measured figures,
+beside the base's (run 13 for `dmu_fast`, on the stages of commit
+7c1d515; run 09 for `dmu`):
+
+| Target | Specification | `dmu_fast` (run 13) | `dmu` (run 09) |
+|---|---|---|---|
+| Clocks | `clk` 833 ps and `aclk` 1666 ps (grade); 943 and 1886 ps (base) | 833 and 1666 ps | 943 and 1886 ps |
+| Setup at SS, 5% OCV, 28 ps uncertainty | slack not negative | **-19.1 ps** (`cycle_start`, 30 endpoints); +53.9 ps (TT), +91.7 ps (FF) | +13.4 ps |
+| Hold at SS, TT and FF | slack not negative | +9.3 ps (SS), +6.6 ps (TT), **-0.4 ps** (FF, one SRAM pin) | +2.4 ps (FF) |
+| Port budgets | 380, 470, 500 and 940 ps at both grades | as specified; port skew 12.9 ps | as specified; 16.2 ps |
+| Worst class at SS after ECO | | `cycle_start` -21.4 ps; every other class +16.9 ps or more (flow's timing) | |
+| Clock skew budget (plan, Clocks) | 13 ps (SS), 8 ps (FF), 15 ps between clocks | **two branches +9.0 and +9.2 ps at FF**; `aclk` -3.5 (SS), +3.2 ps (FF) | met |
+| Apply loop | not negative on routed wires at SS | +34.1 ps | +121.2 ps |
+| SLVT share | at most 35% | 8.2% | 7.1% |
+| Static IR drop | at most 3% per rail | 1.12% | 1.06% |
+| Outline | 239.76 x 119.88 um, the base's | 28,742 um2 | 28,742 um2 |
+| Bench goals | 16 reads, 5 clocks, 4.00 records, 110 clocks | 16, 5, 4.00, 73 | 16, 5, 4.00, 73 |
+| Scan shift, four-state | every chain; no control output unknown | 8 chains, 6,259 flops; 58 outputs | same |
+| Power | none given | 183.4 mW at TT, 164.0 mW of it the SRAMs' | 161.7 mW |
+
 The bench figures come from the bench runs of the whole sign-off run.
 Paths through the SRAMs are timed with their typical-only views, and
 their power is the specification's 3 and 4 mW, so those figures are
@@ -61,7 +98,7 @@ the full RTL, the reference model and the self-checking bench (eleven
 runs, coverage 99.2% of lines and 97.6% of branches, mutants 96.7% and
 100%), constraints for both modes, and the team's own stages from
 floorplan through routing, the ECO stage, fill and GDS. Each stage reruns
-when the content of its own inputs changes. signoff/pending is empty.
+when the content of its own inputs changes. signoff/pending holds only the rows of `dmu_fast`; the released levels have none.
 
 The RTL is frozen at commit 8717f47, and the outline is fixed in the plan
 (Floorplan). The block is flat, so there is no hierarchy to time flat,
@@ -75,6 +112,20 @@ from a miss in run 07 (gated branches up to 19.1 ps from the free
 registers at SS, `aclk` 24.9 ps after `clk`) to a pass (runs/09_closing.rst).
 
 Still open, with their figures:
+
+* `dmu_fast` is not signed off at 833 ps (signoff/pending). `cycle_start`
+  enters on the west edge and must reach the sequencer's commit state,
+  190 um away beside the receive links, in 305 ps less the tree's share
+  (about 38 ps of on-chip variation on a 380 ps insertion delay, which no
+  common path returns between a port's reference register and its
+  capturing register). The path is SLVT from end to end. Runs 12 to 15
+  record what was tried: logic in LVT (taken), placement with the
+  tree's share, the capturing registers placed nearer the pin, synthesis
+  with ABC's area script, and an ECO stage timed against sign-off's
+  reference register. The flow's sessions load both corners and so pick
+  a different reference register than sign-off, which times one corner
+  at a time; on the grade the flow read `cycle_start` 19 ps better than
+  sign-off (run 15).
 
 * Hold buffers sit on the unbranched input trunks of 168 read and write
   ports (235 cells, run 07's stages, which run 09 repeats up to the ECO
@@ -134,10 +185,13 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the lock, design, bench, mutant and coverage checks, the design
-and bench checks of the three revisions on their patched copies, the flow
-through global placement with its own checks, the floorplan and scan
-check, and `signoff run --early` on the placed database. Other targets:
+It runs, side by side, the lock, design, bench, mutant and coverage
+checks, the design and bench checks of the three revisions on their
+patched copies, and the flows of `dmu` and of `dmu_fast` through global
+placement, each with its own checks, the floorplan and scan check and
+`signoff run --early` on the placed database. From a fresh clone of
+commit 7c1d515 with an empty HOME it passed in 667 s (`.ci/run`, niced
+while other runs used the cores). Other targets:
 
 | Target | What it does |
 |---|---|
@@ -146,7 +200,7 @@ check, and `signoff run --early` on the placed database. Other targets:
 | `make model` | the Murphi protocol models (about 11 minutes) |
 | `make synth`, `floorplan`, `pdn`, `global_place`, `place` | one flow stage each, saving a database in build/flow |
 | `make cts`, `groute`, `route`, `eco`, `finish`, `gds` | clock tree, routing, repair by ECO on the routed database, fill and GDS |
-| `make signoff` | rebuilds to GDS, runs the whole sign-off and the project's own checks (floorplan and scan, SLVT share, clock skew, apply loop, scan shift and four-state); `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
+| `make signoff` | rebuilds to GDS, runs the whole sign-off and the project's own checks (floorplan and scan, SLVT share, clock skew, apply loop, scan shift and four-state) for the base, each revision and `dmu_fast`; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv (the grade's row is written in its tree's copy and taken into runs/signoff.csv). While `dmu_fast` is open, the target fails on its skew check |
 | `make skew`, `apply-loop` | clock insertion delay and skew at SS and FF, and the apply loop's slack at SS, on the routed database |
 | `make scan-shift`, `four-state` | the netlist simulations alone (Icarus) |
 | `make eco-tree-REV`, `eco-bench-REV`, `eco-synth-REV` | the patched copy of revision REV (`dmu_overrun`, `dmu_coalesce`, `dmu_mask_guard`), its bench, its synthesis |
@@ -154,6 +208,9 @@ check, and `signoff run --early` on the placed database. Other targets:
 | `make eco-proof-dmu_mask_guard`, `eco-picture-dmu_mask_guard` | the proof of the metal-only edits against the revision's synthesis, and the picture of its spares and rerouted wires |
 | `make handoff` | for each level: routed database, GDS, LEF, Liberty at both corners, netlist, SPEF, an SDC for each mode and the pin order, in build/handoff/LEVEL |
 | `make check-faults` | feeds each own check a faulty input, which it must reject |
+| `make fast-tree`, `fast-STAGE` | the faster grade's tree in build/fast (the `dmu_mask_guard` copy with the base's flow scripts and fast/tree laid over them), and one of its stages by the base's rules (`synth` to `gds`), in build/fast/build/flow |
+| `make fast-classes`, `fast-ci`, `fast-early`, `fast-signoff` | worst slack by clock pair and port class on one stage (`FAST_CLASSES_STAGE`), the grade's CI part, its early sign-off, and its whole sign-off with its own checks |
+| `make handoff-dmu_fast` | the grade's views, written inside its tree |
 
 Every stage reruns only when the content of its own inputs changes, so
 a new checkout over a kept build folder rebuilds nothing. On this machine
@@ -172,7 +229,8 @@ so two must not run side by side.
 | model/ | the Python reference model, the case generator and the Murphi models |
 | constraints/ | SDC by mode, and the views' SDC for hand-off |
 | flow/, scripts/ | synthesis settings, the Tcl stages and the own checks |
-| signoff/ | sign-off configurations of the base and the three revisions, locked limits and the pending list |
+| signoff/ | sign-off configurations of the base, the three revisions and the faster grade, locked limits and the pending list |
 | doc/ | specification, plan, chip integration guide, protocol models and design review |
 | eco/ | the revisions' patches, their make rules, repair scripts and the metal-only stage |
+| fast/ | the faster grade's make rules and its own files (fast/tree: design JSON, constraints, synthesis settings, placement and ECO repair stages) |
 | runs/ | run records, the sign-off record and the layout pictures |
