@@ -31,6 +31,10 @@ on ``_66797_``, ``clone7995`` and ``place3420``).
    ECO instances: 86 added, 0 resized, 169 swapped in place, 0 moved, 0 removed
    ECO nets to reroute: 177
 
+.. image:: fast_routed.png
+   :width: 560
+   :alt: dmu_fast routed and filled: the base's floorplan, with the bank row along the north edge and pins on the south and west edges
+
 Classes at SS on the final database's extraction (``make fast-classes
 FAST_CLASSES_STAGE=final``):
 
