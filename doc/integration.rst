@@ -433,8 +433,11 @@ What differs for integration:
   order with the base's. Its timing models are ``dmu_fast_slow.lib`` and
   ``dmu_fast_fast.lib`` in that folder. The base's own fast-corner model
   is also named ``dmu_fast.lib``, in ``build/handoff/dmu``; the folder
-  tells them apart. The views of the grade have not been written yet,
-  and its LEF has not been compared.
+  tells them apart. The views were written from run 13's database and
+  read back (``make handoff-dmu_fast``): the netlist links with its 1,272
+  ports, the LEF's pins match it (131 on M4, 1,141 on M5), the fast
+  model is faster than the slow one at every output, and each mode's
+  SDC (with the 833 and 1666 ps clocks) reads on the netlist.
 
 Estimates and unchecked items
 -----------------------------
