@@ -62,3 +62,16 @@ ECO stage was run again to give run 13's database back. The finding
 stands for the flow: a repair of port paths after the tree should see
 sign-off's reference, and the grade's flow constraints do not yet give
 it before the ECO stage.
+
+The same reference from the tree on (15b)
+-----------------------------------------
+
+A scratch tree then gave the second reference to every stage after the
+tree, in the grade's flow constraints, on run 12's netlist, flavours and
+thread counts. The tree stage's classes came out equal to run 12c's
+(``cycle_start`` -36.9 ps, 32 endpoints), and at global route the flow,
+now reading the worse of the two references, gave -9.0 ps (TNS -89.5 ps)
+against 12c's -9.1 ps. Before the ECO stage the two references agree to
+within a picosecond; the 11 ps that the clock trim moves the mean, and
+the ECO stage's own extraction, make the gap that run 13 showed. Not
+taken, and not routed.
