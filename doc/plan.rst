@@ -629,7 +629,9 @@ The port budgets count from the register nearest the tree's mean
 arrival. Sign-off times one corner at a time and takes the register
 nearest that corner's mean; the flow's sessions load both corners and
 take the register nearest the mean at both. On the grade the two picks
-put ``cycle_start`` 19 ps apart (run 15), so a repair of port paths
-after the tree does not see sign-off's figure. ``make fast-classes``
+agree to within a picosecond up to global route, but after the ECO
+stage's clock trim the flow read ``cycle_start`` at -3.1 ps where
+sign-off read -19.1 ps (runs 13 and 15), so the ECO stage's repair of
+port paths does not see sign-off's figure. ``make fast-classes``
 times one stage at SS alone, as sign-off does, and the run records use
 it.

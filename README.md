@@ -124,8 +124,8 @@ Still open, with their figures:
   with ABC's area script, and an ECO stage timed against sign-off's
   reference register. The flow's sessions load both corners and so pick
   a different reference register than sign-off, which times one corner
-  at a time; on the grade the flow read `cycle_start` 19 ps better than
-  sign-off (run 15).
+  at a time; after the ECO stage's clock trim the flow read
+  `cycle_start` at -3.1 ps where sign-off read -19.1 ps (runs 13 and 15).
 
 * Hold buffers sit on the unbranched input trunks of 168 read and write
   ports (235 cells, run 07's stages, which run 09 repeats up to the ECO
