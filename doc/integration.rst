@@ -437,7 +437,13 @@ What differs for integration:
   read back (``make handoff-dmu_fast``): the netlist links with its 1,272
   ports, the LEF's pins match it (131 on M4, 1,141 on M5), the fast
   model is faster than the slow one at every output, and each mode's
-  SDC (with the 833 and 1666 ps clocks) reads on the netlist.
+  SDC (with the 833 and 1666 ps clocks) reads on the netlist. ``make
+  handoff HANDOFF_LEVELS="dmu dmu_fast"``, with the base rebuilt on this
+  machine from the release's rules (48,097 instances, setup +13.4 ps
+  after the ECO stage's repair, as in run 09), found the grade's 1,274
+  LEF pins equal to the base's in name, direction, layer and shape, and
+  its 1,272 signal pins in the base's order. The revisions' views were
+  not written again in that run.
 
 Estimates and unchecked items
 -----------------------------

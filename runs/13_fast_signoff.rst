@@ -157,3 +157,21 @@ registers can sit nearer the pin and leave the longer wire to internal
 paths, whose budget is the whole period. That is run 14. The FF hold
 miss (0.4 ps on one SRAM write data pin) and the two gated branches 1 ps
 over the FF skew budget are left to the same ECO stage.
+
+Hand-off views
+--------------
+
+``make handoff-dmu_fast`` wrote the grade's views from this database
+inside its tree and read them back. With the base rebuilt from the
+release's rules in the main build (its ECO stage read +13.4 ps after
+repair and 48,097 instances, as run 09 did), ``make handoff
+HANDOFF_LEVELS="dmu dmu_fast"`` compared the grade's pins with the
+base's:
+
+.. code-block:: text
+
+   ok    dmu_fast.lef: 1274 pins equal dmu.lef's in name, direction, layer and shape
+   ok    dmu_fast.pins: 1272 pins in the order of dmu.pins
+   ok    dmu_fast.pins matches dmu_fast.lef, layer and centre of every pin
+   hand-off pins compared: build/handoff/dmu build/handoff/dmu_fast
+

@@ -81,7 +81,7 @@ beside the base's (run 13 for `dmu_fast`, on the stages of commit
 | Apply loop | not negative on routed wires at SS | +34.1 ps | +121.2 ps |
 | SLVT share | at most 35% | 8.2% | 7.1% |
 | Static IR drop | at most 3% per rail | 1.12% | 1.06% |
-| Outline | 239.76 x 119.88 um, the base's | 28,742 um2 | 28,742 um2 |
+| Outline, pins | 239.76 x 119.88 um, the base's pins and pin order | 28,742 um2; LEF pins and pin order equal the base's (`make handoff`) | 28,742 um2 |
 | Bench goals | 16 reads, 5 clocks, 4.00 records, 110 clocks | 16, 5, 4.00, 73 | 16, 5, 4.00, 73 |
 | Scan shift, four-state | every chain; no control output unknown | 8 chains, 6,259 flops; 58 outputs | same |
 | Power | none given | 183.4 mW at TT, 164.0 mW of it the SRAMs' | 161.7 mW |
