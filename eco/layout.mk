@@ -32,7 +32,7 @@ $(1)/eco.odb: $(1)/eco.inputs
 	mkdir -p $$(@D)/logs $$(@D)/reports
 	ECO_INPUT=$(2)/final.odb ECO_OUTPUT=$$@ ECO_EDITS="$(strip $(4) $(5))" \
 	  ECO_PARENT_SPEF=$(2)/final.spef ECO_REPORTS=$$(@D)/reports \
-	  FLOW_BUILD=$$(@D) $(subst -threads $(FLOW_THREADS),-threads $(ROUTE_THREADS),$(FLOW_OPENROAD)) \
+	  FLOW_BUILD=$$(@D) $(FLOW_ROUTE_OPENROAD) \
 	  flow/eco.tcl 2>&1 | tee $$(@D)/logs/eco.log; exit $$$${PIPESTATUS[0]}
 
 $(call eco_finish,$(1),$(3))
@@ -63,7 +63,7 @@ $(1)/eco.odb: $(1)/eco.inputs | $(call eco_metal_proof,$(3))
 	mkdir -p $$(@D)/logs $$(@D)/reports
 	ECO_INPUT=$(2)/final.odb ECO_OUTPUT=$$@ ECO_EDITS="$(4)" \
 	  ECO_PARENT_SPEF=$(2)/final.spef ECO_REPORTS=$$(@D)/reports \
-	  FLOW_BUILD=$$(@D) $(subst -threads $(FLOW_THREADS),-threads $(ROUTE_THREADS),$(FLOW_OPENROAD)) \
+	  FLOW_BUILD=$$(@D) $(FLOW_ROUTE_OPENROAD) \
 	  eco/metal_eco.tcl 2>&1 | tee $$(@D)/logs/eco.log; exit $$$${PIPESTATUS[0]}
 
 $(call eco_finish,$(1),$(3))

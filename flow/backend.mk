@@ -42,12 +42,10 @@ FLOW_INPUTS_route = $(FLOW_BUILD)/groute.odb flow/route.tcl $(FLOW_BACKEND_SHARE
 $(FLOW_BUILD)/route.inputs: $(FLOW_BUILD)/groute.odb FORCE
 	$(flow_digest)
 
-# Detailed routing is the longest stage and runs on 12 threads. One
-# detailed route takes up to 25 GB, so two must not run side by side on a
-# 47 GB machine.
-ROUTE_THREADS = 12
+# Detailed routing is the longest stage; it runs as a routing stage
+# (flow.mk: ROUTE_THREADS and the route lock).
 $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/route.inputs
-	$(call flow_stage,flow/route.tcl,route,$(ROUTE_THREADS))
+	$(call flow_stage,flow/route.tcl,route,route)
 
 # repair on the extracted wires, fill
 # Repair the last violations on the routed database, as an ECO: unchanged
@@ -59,7 +57,7 @@ $(FLOW_BUILD)/eco.inputs: $(FLOW_BUILD)/route.odb FORCE
 	$(flow_digest)
 
 $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco.inputs
-	$(call flow_stage,flow/eco.tcl,eco,$(ROUTE_THREADS))
+	$(call flow_stage,flow/eco.tcl,eco,route)
 
 FLOW_INPUTS_finish = $(FLOW_BUILD)/eco.odb flow/finish.tcl $(FLOW_BACKEND_SHARED)
 

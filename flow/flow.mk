@@ -9,6 +9,15 @@ FLOW_NETLIST = $(FLOW_ORFS)/results/asap7/dmu/base/1_2_yosys.v
 FLOW_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 FLOW_OPENROAD = QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(FLOW_THREADS) -exit
 
+# Detailed routing takes up to 25 GB, so two must not run side by side on a
+# 47 GB machine. Every stage that routes runs on ROUTE_THREADS under one
+# lock file, which the sub-makes of the revisions and of the faster grade
+# inherit, so that builds started side by side take turns there.
+ROUTE_THREADS = 12
+ROUTE_LOCK ?= $(dir $(abspath $(FLOW_BUILD)))route.lock
+export ROUTE_LOCK
+FLOW_ROUTE_OPENROAD = flock $(ROUTE_LOCK) env $(subst -threads $(FLOW_THREADS),-threads $(ROUTE_THREADS),$(FLOW_OPENROAD))
+
 # constraints that the stages read, with the files they source
 FLOW_SDC = constraints/dmu_flow.sdc constraints/dmu_clocks.sdc constraints/dmu_ports.sdc
 
@@ -43,9 +52,10 @@ define flow_digest
 	+@mkdir -p $(FLOW_BUILD)/logs; $(call flow_hashes,$(basename $(notdir $@))) > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(basename $(notdir $@)) changed"; fi
 endef
 
-# Run one stage script, keep its log and fail with the script
+# Run one stage script, keep its log and fail with the script. A third
+# argument runs it as a routing stage.
 define flow_stage
-	$(if $(3),$(subst -threads $(FLOW_THREADS),-threads $(3),$(FLOW_OPENROAD)),$(FLOW_OPENROAD)) $(1) 2>&1 | tee $(FLOW_BUILD)/logs/$(2).log; exit $${PIPESTATUS[0]}
+	$(if $(3),$(FLOW_ROUTE_OPENROAD),$(FLOW_OPENROAD)) $(1) 2>&1 | tee $(FLOW_BUILD)/logs/$(2).log; exit $${PIPESTATUS[0]}
 endef
 
 # Record the current inputs of every stage without running any, as make -t
