@@ -122,7 +122,10 @@ The record format, the credit return and the checks on received records
 are in the interface specification (Transmit link, Receive links).
 Software must also follow the specification's rules for ``SOURCE_ID``,
 ``SOURCE_MASK`` and the limit of 63 writes of one chip in a design cycle
-(Chip integration).
+(Chip integration). The board holds ``cycle_start`` low at a chip that has
+left the region until it joins again, because each ``cycle_start`` that
+the chip samples sends an end record that sets ``ERROR.foreign`` on every
+chip.
 
 Pins
 ----

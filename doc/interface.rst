@@ -234,7 +234,9 @@ The next commit opens as soon as the current one is done, and
 ``commit_done`` stays low until no commit is waiting. Up to three commits
 can wait. A fourth ``cycle_start`` while three wait sets
 ``ERROR.commit_overflow`` and is lost, although its end record is still
-appended to the log. At most 63 end records wait for room in a full log,
+appended to the log. A ``cycle_start`` sampled on the edge on which the
+open commit completes is counted, because the next waiting commit opens
+on that edge. At most 63 end records wait for room in a full log,
 and the end record of any further ``cycle_start`` is lost.
 
 Records and global order
@@ -278,6 +280,43 @@ applied in that order: after the commit, each word holds the data of the
 last record to its address. A mask with no bit set gives a commit that
 ends at once.
 
+Apply groups
+~~~~~~~~~~~~
+
+During a commit the block writes the records to the banks in apply
+groups of up to four write records, taken in the global order. A group
+holds the oldest waiting write records and ends before the first that
+goes to the bank of an earlier record of the group, the same address
+included.
+
+Apply rate
+~~~~~~~~~~
+
+In each clock the block takes at most four records of the global order,
+end records included, and at most one from each receive link (source ID
+bits 1:0). When enough records wait and no read is held, it issues one
+group in every clock.
+
+Take a commit with no read held. Split its records, end records
+included, in the global order into groups of at most four records, each
+starting at the first record not yet taken and holding as many records
+as the group rule allows for its write records. Let N be the number of
+these groups. Split them again so that the records of a group also come
+from distinct links, and let M be the number of these groups.
+``commit_done`` then rises no earlier than N clocks after the edge that
+samples ``cycle_start``, and no later than M + 5 clocks after the later
+of two edges: the edge that samples ``cycle_start``, and the edge on
+which the commit's last record arrives. Reads that are held can only add
+clocks.
+
+The later edge counts because a commit that takes this chip's own source
+never has all its records queued before the opening edge. The chip's own
+end record is appended on that edge and comes back through the fabric
+after it. The rate of four records a clock therefore holds when
+consecutive records of the global order come from the four links, as
+when every source takes part. With a single source, a commit takes one
+record a clock.
+
 Transmit link
 -------------
 
@@ -304,7 +343,8 @@ The block sends the log's records in order, one per credit. It holds no
 credit after a core reset and waits for the neighbor to grant them after
 ``tx_up`` rises. It holds at most 64 credits; a credit beyond that sets
 ``ERROR.credit`` and is dropped. Records can be sent back to back, one per
-clock.
+clock. A record leaves the log, and spends its credit, when it is read
+out for sending, two clocks before it is on ``tx_data``.
 
 Receive links
 -------------
@@ -352,15 +392,18 @@ A received record is checked as follows:
    * - Source ID bits 1:0 differ from K, or the source's bit is clear in
        ``SOURCE_MASK`` as written
      - Dropped, ``ERROR.foreign`` set, its credit returned. A record of one
-       of the link's own sources still advances that source's expected
-       sequence number.
+       of the link's own sources sets that source's expected sequence
+       number to its own number plus 1.
    * - Its queue already holds 16 entries
-     - Dropped, ``ERROR.overflow`` set, no credit returned.
+     - Dropped, ``ERROR.overflow`` set, no credit returned. The expected
+       sequence number does not change.
    * - Sequence number differs from the one expected for its source
      - Kept, ``ERROR.sequence`` set, and the expected number follows the
        received one.
 
 The expected sequence number of every source is 0 after a core reset.
+A record sampled on the edge on which a ``SOURCE_MASK`` write takes
+effect is checked against the new value.
 
 AXI4-Lite port
 --------------
@@ -396,7 +439,9 @@ The slave handles one transaction at a time. It accepts a write when both
 ``s_axi_awvalid`` and ``s_axi_wvalid`` are high, raising
 ``s_axi_awready`` and ``s_axi_wready`` together for one clock, and a read
 when ``s_axi_arvalid`` is high. When a write and a read wait together, the
-write goes first. The address bits 1:0 are ignored. Responses are OKAY
+write goes first. A write waits only once both ``s_axi_awvalid`` and
+``s_axi_wvalid`` are high, and a read offered before then is served
+first. The address bits 1:0 are ignored. Responses are OKAY
 (0), SLVERR (2) or DECERR (3):
 
 .. list-table::
@@ -412,6 +457,8 @@ write goes first. The address bits 1:0 are ignored. Responses are OKAY
      - SLVERR, no effect, a read returns 0.
    * - Write to a read-only register
      - OKAY, no effect.
+
+Where several cases apply, the first in the table gives the response.
 
 A core register write takes effect in ``clk`` before the write response
 is sent. A core register read returns the value sampled in ``clk`` after
@@ -484,7 +531,9 @@ Registers
      - clk
      - 0
      - [0] a commit is open, [3:2] commits waiting, [14:8] transmit
-       credits held, [22:16] log entries in use.
+       credits held, [22:16] log entries in use. A record leaves the log,
+       and spends its credit, when it is read out for sending, two clocks
+       before it is on ``tx_data``.
    * - 0x110
      - ``READS``
      - RO
@@ -527,7 +576,12 @@ Registers
      - clk
      - 0
      - Same layout as ``PARITY_LOG``. Holds the first parity error after
-       ``ERROR.parity`` was last clear, and is cleared with it.
+       ``ERROR.parity`` was last clear, and is cleared with it. Of several
+       parity errors in one clock, it holds the one of the lowest-numbered
+       bank.
+
+Bits that the table does not name read as 0, and writes to them are
+ignored.
 
 ``err_irq`` is high when ``IRQ_ENABLE[0]`` is set and either a core
 ``ERROR`` bit is set or ``PARITY_LOG`` is valid. It is a register on
@@ -601,7 +655,10 @@ visible in one block's ports, and the board must keep them.
 * A chip leaves the region by issuing no write in the design cycle that
   the next ``cycle_start`` closes, after every chip's mask has lost its
   bit. Its end record for that cycle is dropped as foreign on every chip,
-  so software clears ``ERROR.foreign`` after a leave. A chip joins only
+  so software clears ``ERROR.foreign`` after a leave. Until it joins
+  again, each ``cycle_start`` that this chip samples sends an end record
+  that sets ``ERROR.foreign`` on every chip, so hold its ``cycle_start``
+  low. A chip joins only
   after every chip's mask has its bit, and sends nothing before.
 * ``clk`` and ``aclk`` must reach their pins with at most 20 ps of skew
   between them at every corner. The constraints add this to the setup
@@ -746,12 +803,11 @@ included, holds for the revision unchanged, and ``ID`` still reads
 Apply groups
 ~~~~~~~~~~~~
 
-During a commit the block writes the records to the banks in apply
-groups of up to four records, taken in the global order. A group holds
-the oldest waiting records and ends before the first record that goes to
-the bank of an earlier record of the group at another row. A record to
-the address of an earlier record of the group joins the group. In the
-base a group ends at every repeated bank, the same address included.
+The revision changes the group rule of the base (see Apply groups under
+Design cycle and commit). A group now ends before the first write record
+that goes to the bank of an earlier write record of the group at another
+row, and a record to an address already in the group joins that group.
+The pick rule and the bounds of Apply rate hold with this group rule.
 
 .. list-table::
    :header-rows: 1
@@ -784,22 +840,6 @@ only in the duration of a commit. Reads are held while a commit is open,
 and after the commit every word holds the data of the last record to its
 address in the global order, exactly as in the base (see Records and
 global order).
-
-Apply rate
-~~~~~~~~~~
-
-When at least four records wait in the window and no read is held, the
-window issues one group in every clock. The group holds four records
-unless one of them goes to the bank of an earlier one at another row.
-
-Take a commit whose records are all in the receive queues before the
-edge that samples ``cycle_start``, with no read held. Split its records,
-in the global order, into groups that each start at the first record not
-yet taken and hold as many records as the rule above allows, and let N
-be the number of groups. ``commit_done`` then rises between N and N + 5
-clocks after the edge that samples ``cycle_start``. Records that arrive
-later, or reads that are held, can only split the records into more
-groups.
 
 Counters, log and errors
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -868,7 +908,8 @@ allowed becomes the refusal described here.
 The serving edge
 ~~~~~~~~~~~~~~~~
 
-Every core register access is served on one ``clk`` edge, the third
+Every core register access that passes the earlier checks of the
+AXI4-Lite port (see The guard) is served on one ``clk`` edge, the third
 rising ``clk`` edge after the ``aclk`` edge that accepts it. A write is
 accepted on the ``aclk`` edge on which ``s_axi_awvalid``,
 ``s_axi_awready``, ``s_axi_wvalid`` and ``s_axi_wready`` are all high,
@@ -878,7 +919,8 @@ are both high. The serving edge therefore lies midway between two
 on it, and the response is loaded on the next ``aclk`` edge. An access
 that starts while the slave is idle, with its valids high before an
 ``aclk`` edge A, is accepted on the ``aclk`` edge after A and served on
-the fifth ``clk`` edge after A.
+the fifth ``clk`` edge after A. An access that the earlier checks refuse
+ends with SLVERR on the ``aclk`` edge after the one that accepts it.
 
 The guard
 ~~~~~~~~~
@@ -938,7 +980,9 @@ queues while its bit changes.
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
 
-In the table below, S is the serving edge of a ``SOURCE_MASK`` write, E
+In the table below, S is the serving edge of a ``SOURCE_MASK`` write, or
+the edge on which it would be served for a write that the earlier checks
+refuse, E
 is a ``clk`` edge that samples ``cycle_start`` while ``commit_done`` is
 high, C is the edge on which ``commit_done`` rises at the end of a commit,
 R is the edge on which ``commit_done`` and the readies rise after a core

@@ -506,8 +506,8 @@ These rules were settled while writing the models.
    ``cycle_start``. A leaving source issues no write in the design cycle
    that this ``cycle_start`` closes, and its end record for that cycle is
    dropped as foreign on every chip.
-5. A record dropped as foreign still advances the expected sequence
-   number of its source.
+5. A record dropped as foreign sets the expected sequence number of its
+   source to its own number plus 1.
 6. An end record takes a pick slot and counts as the visit to its link.
    It needs no window entry and reads nothing.
 7. After a clock, the pick pointer names the source at which the pick

@@ -504,9 +504,12 @@ Port delays count from the mean clock arrival at the registers. In
 scan shift, the functional ports keep their functional budgets (in ns)
 against the 10 ns clocks, and the scan ports and the resets get 30% of
 the period, 3 ns. In functional mode the scan ports get 30% of their
-clock's period as well. The resets are asynchronous: they are bounded by
-a maximum delay of one ``clk`` period to the registers, with no hold
-check, and their synchronizers are declared as reset crossings.
+clock's period as well. The resets are asynchronous. ``rst_n`` is
+bounded by a maximum delay of one ``clk`` period to the registers and
+``aresetn`` by one ``aclk`` period, both with no hold check, and their
+synchronizers are declared as reset crossings. One ``clk`` period would
+be too short for ``aresetn`` once the ``aclk`` tree is balanced to
+``clk``, because its budget and the tree's latency take most of it.
 
 The two clocks are related, and every path between them is a single
 ``clk`` period. 20 ps of pin skew is added to the setup and hold

@@ -242,7 +242,7 @@ begin
   endif;
 end;
 
--- A record dropped as foreign still moves the expected place on.
+-- A record dropped as foreign sets the expected place to the one after it.
 procedure receive(d: replica_t; s: chip_t; r: rec_t);
 var
   foreign: boolean;

@@ -48,7 +48,7 @@ commit d91deb3.
 |---|---|---|---|
 | Read throughput | 16 reads a clock on distinct banks | 16 | sign-off bench `test=workload` |
 | Read latency, no conflict | at most 5 clocks | 5 | sign-off bench `test=workload` |
-| Apply rate in a commit | 4 records a clock | 4.00 | sign-off bench `test=workload` |
+| Apply rate in a commit | 4 records a clock, when consecutive records of the global order come from the four links, as in the workload where every source takes part | 4.00 | sign-off bench `test=workload` |
 | Commit of 256 random writes | within 110 clocks of the last arrival | 73 | sign-off bench `test=workload` |
 | Setup at SS, 5% OCV, 28 ps uncertainty | slack not negative | +13.4 ps (SS), +133.8 ps (TT), +181.7 ps (FF) | sign-off |
 | Hold at SS, TT and FF, 8 ps uncertainty | slack not negative | +8.1 ps (SS), +6.9 ps (TT), +2.4 ps (FF) | sign-off |
