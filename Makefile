@@ -32,14 +32,15 @@ early: $(FLOW_BUILD)/global_place.odb
 	signoff run signoff/dmu.toml --early $(FLOW_BUILD)/global_place.odb
 
 # CI's parts run side by side: the bench with coverage and mutants, the
-# revisions' design and bench checks, and the flows of dmu and dmu_fast
-# through global placement with their early sign-off. Each part keeps its
-# log whole in the output.
-CI_JOBS = 4
+# revisions' design and bench checks, each revision's synthesis with its
+# own early sign-off, and the flows of dmu and dmu_fast through global
+# placement with their early sign-off. Each part keeps its log whole in
+# the output.
+CI_JOBS = 6
 ci:
 	$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=target ci-parts
 
-ci-parts: bench eco-ci flow-ci early fast-ci
+ci-parts: bench eco-ci eco-early flow-ci early fast-ci
 
 # Whole sign-off on the routed database and its GDS, then the project's own
 # checks: floorplan, pins and chains, SLVT share, clock skew, the apply loop

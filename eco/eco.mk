@@ -22,7 +22,7 @@ ECO_BASE_FILES = design.json doc/interface.rst flow/config.mk scripts/list_modul
 # into an existing tree leaves in place.
 ECO_COPY = rsync -a --delete --exclude /.patched --exclude /build --include /flow/config.mk --exclude '/flow/*'
 
-.PHONY: $(foreach revision,$(ECO_REVISIONS),eco-tree-$(revision) eco-bench-$(revision) eco-ci-$(revision) eco-synth-$(revision)) eco-ci \
+.PHONY: $(foreach revision,$(ECO_REVISIONS),eco-tree-$(revision) eco-bench-$(revision) eco-ci-$(revision) eco-synth-$(revision) eco-early-$(revision)) eco-ci eco-early \
   eco-faults-dmu_overrun
 
 # Copy the parent tree and apply the revision's patches in name order.
@@ -60,11 +60,17 @@ eco-ci-$(1): $(ECO_BUILD)/$(1)/.patched
 eco-synth-$(1): $(ECO_BUILD)/$(1)/.patched
 	$(MAKE) -C $(ECO_BUILD)/$(1) -f $(CURDIR)/flow/flow.mk FLOW_BUILD=flow FLOW_THREADS=$(ECO_THREADS) synth
 	@echo "netlist: $(ECO_BUILD)/$(1)/flow/synth.v"
+
+# constraints of the revision's own sign-off on its synthesized netlist
+eco-early-$(1): eco-synth-$(1)
+	cd $(ECO_BUILD)/$(1) && signoff run signoff/$(1).toml -D flow=flow --early flow/synth.v \
+	  --out build/signoff-runs/early
 endef
 
 $(foreach revision,$(ECO_REVISIONS),$(eval $(call eco_revision,$(revision))))
 
 eco-ci: $(ECO_REVISIONS:%=eco-ci-%)
+eco-early: $(ECO_REVISIONS:%=eco-early-%)
 
 # The overrun run must fail on the base RTL and on a clear that wins over
 # an overrun in the same clock. Each fault tree runs the bench alone.
