@@ -187,11 +187,13 @@ The test command, which CI runs, is:
 
 It runs, side by side, the lock, design, bench, mutant and coverage
 checks, the design and bench checks of the three revisions on their
-patched copies, and the flows of `dmu` and of `dmu_fast` through global
-placement, each with its own checks, the floorplan and scan check and
-`signoff run --early` on the placed database. From a fresh clone of
-commit 7c1d515 with an empty HOME it passed in 667 s (`.ci/run`, niced
-while other runs used the cores). Other targets:
+patched copies, each revision's synthesis with `signoff run --early` and
+its own configuration on that netlist, and the flows of `dmu` and of
+`dmu_fast` through global placement, each with its own checks, the
+floorplan and scan check and `signoff run --early` on the placed
+database. From a fresh clone of commit a2b56d5 with an empty HOME it
+passed in 914 s (`.ci/run`, niced while the closing run used the
+cores). Other targets:
 
 | Target | What it does |
 |---|---|
@@ -203,7 +205,7 @@ while other runs used the cores). Other targets:
 | `make signoff` | rebuilds to GDS, runs the whole sign-off and the project's own checks (floorplan and scan, SLVT share, clock skew, apply loop, scan shift and four-state) for the base, each revision and `dmu_fast`; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv (the grade's row is written in its tree's copy and taken into runs/signoff.csv). While `dmu_fast` is open, the target fails on its skew check |
 | `make skew`, `apply-loop` | clock insertion delay and skew at SS and FF, and the apply loop's slack at SS, on the routed database |
 | `make scan-shift`, `four-state` | the netlist simulations alone (Icarus) |
-| `make eco-tree-REV`, `eco-bench-REV`, `eco-synth-REV` | the patched copy of revision REV (`dmu_overrun`, `dmu_coalesce`, `dmu_mask_guard`), its bench, its synthesis |
+| `make eco-tree-REV`, `eco-bench-REV`, `eco-synth-REV`, `eco-early-REV` | the patched copy of revision REV (`dmu_overrun`, `dmu_coalesce`, `dmu_mask_guard`), its bench, its synthesis, and its early sign-off on that netlist |
 | `make eco-patch-REV`, `eco-layout-REV`, `eco-signoff-REV` | the revision's netlist patch, its ECO on the parent's routed database through fill and GDS, and its sign-off and own checks |
 | `make eco-proof-dmu_mask_guard`, `eco-picture-dmu_mask_guard` | the proof of the metal-only edits against the revision's synthesis, and the picture of its spares and rerouted wires |
 | `make handoff` | for each level: routed database, GDS, LEF, Liberty at both corners, netlist, SPEF, an SDC for each mode and the pin order, in build/handoff/LEVEL |
@@ -218,7 +220,9 @@ a new checkout over a kept build folder rebuilds nothing. On this machine
 build folder to GDS (61 to the end of detailed routing on 12 threads, 15
 in the ECO stage), and the base's sign-off run 11 minutes on 8 jobs;
 the two revisions took 106 minutes more, each with its own sign-off run. One detailed route takes up to 25 GB,
-so two must not run side by side.
+so every stage that routes takes a lock file (build/route.lock) first,
+and builds of several levels started side by side in one checkout take
+turns there.
 
 ## Layout of the repository
 
