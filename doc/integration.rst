@@ -282,10 +282,12 @@ database.
    * - ``LEVEL.spef``
      - Parasitics
      - ``extract_parasitics`` with the kit's one set of extraction rules
-   * - ``LEVEL_func.sdc``, ``LEVEL_scan_shift.sdc``
-     - The block's constraints of each mode, resolved on the built tree
+   * - ``LEVEL_func_slow.sdc``, ``LEVEL_func_fast.sdc``,
+       ``LEVEL_scan_shift_slow.sdc``, ``LEVEL_scan_shift_fast.sdc``
+     - The block's constraints of each mode at SS and at FF, resolved on
+       the built tree
      - ``write_sdc`` after reading ``constraints/dmu_MODE.sdc`` with the
-       SPEF at both corners
+       SPEF, one corner a session
    * - ``LEVEL_slow.lib``, ``LEVEL_fast.lib``
      - Timing model at SS and at FF
      - ``write_timing_model``, one corner a session
@@ -304,7 +306,15 @@ while your level adds its own drivers. They keep the block's derates.
 The constraints of each mode give every port budget against a register
 clock pin near the mean arrival (``-reference_pin``), so they serve for
 flat timing of the netlist with its SPEF and not with the Liberty model,
-which has no inner pins.
+which has no inner pins. Each file serves one corner: time SS with
+``LEVEL_MODE_slow.sdc`` and FF with ``LEVEL_MODE_fast.sdc``. Each refers
+every budget to the register nearest that corner's mean arrival, which
+is the register that sign-off took in that mode and corner, and the two
+corners' registers differ. The clock gates' arcs are read without their
+condition ``(ENA) + (!ENA * SE)``, as sign-off reads them, because
+OpenSTA passes no clock edge through a gate whose ``SE`` is held at 1. In
+scan shift your own session must do the same, or the gated registers
+lose their clock.
 
 The macro in the abstract, the cell in the Liberty models, the module in
 the netlist and the design in the SPEF and GDS are named ``dmu`` at every
@@ -318,11 +328,15 @@ is carried by the folder, the file names and the Liberty libraries
 fails. The netlist must link with its 1,272 ports, the abstract's pins
 must match them, the fast model must be faster than the slow one at every
 output, the SPEF must annotate every loaded net, and each SDC must read on
-the netlist. Then the abstract's pins (name, direction, layer and shape)
+the netlist. Every port delay of each SDC must also refer to the same
+register as the constraints that the level's sign-off run read in that
+mode and corner (``timing/MODE/CORNER/effective.sdc`` in its output), so
+``make handoff`` runs after ``make signoff``. Then the abstract's pins (name, direction, layer and shape)
 and the pin order of every level are compared with the base's, and each
 level's pin order with its own abstract. ``make handoff-faults`` shows
-these checks failing on damaged views and on a pin order with two pins
-swapped.
+these checks failing on damaged views, on an SDC whose ``clk`` and
+``aclk`` reference registers are swapped, and on a pin order with two
+pins swapped.
 
 The views of the first three levels were written from the databases and
 GDS that their recorded sign-off run judged (run 09), and those of

@@ -19,16 +19,21 @@ HANDOFF_PIN_FAULT = tests/cases/handoff_pins_swapped.pins
 # elsewhere names its own in HANDOFF_SOURCE_level.
 handoff_source = $(if $(filter $(HANDOFF_BASE),$(1)),$(FLOW_BUILD)/final,$(or $(HANDOFF_SOURCE_$(1)),$(ECO_BUILD)/$(1)/flow/final))
 
+# Sign-off folder of a level, as make signoff leaves it
+HANDOFF_SIGNOFF ?= build/signoff-runs/signoff
+handoff_signoff = $(if $(filter $(HANDOFF_BASE),$(1)),$(HANDOFF_SIGNOFF),$(ECO_BUILD)/$(1)/build/signoff-runs/signoff)
+
 # Views of a level, in the order in which they are written
 handoff_views = $(1).odb $(1).gds $(1).pins $(1).lef $(1).v $(1).spef \
-  $(HANDOFF_MODES:%=$(1)_%.sdc) $(HANDOFF_CORNERS:%=$(1)_%.lib)
+  $(handoff_mode_corners:%=$(1)_%.sdc) $(HANDOFF_CORNERS:%=$(1)_%.lib)
+handoff_mode_corners = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=$(mode)_%))
 handoff_files = $(addprefix $(HANDOFF_OUT)/$(1)/,$(call handoff_views,$(1)))
 
 .PHONY: handoff handoff-sources handoff-levels handoff-faults handoff-views-faults \
   handoff-pins-fault handoff-always $(HANDOFF_BASE:%=handoff-%) $(HANDOFF_REVISIONS:%=handoff-%)
 
-# Build one view per session, so that every timing model sees one corner
-# alone, and keep to the fixed thread count.
+# Build one view per session, so that every timing model and every SDC
+# sees one corner alone, and keep to the fixed thread count.
 .NOTPARALLEL: handoff handoff-levels handoff-faults handoff-views-faults handoff-pins-fault \
   $(HANDOFF_BASE:%=handoff-%) $(HANDOFF_REVISIONS:%=handoff-%)
 
@@ -76,14 +81,16 @@ define handoff_copy
 endef
 
 # Read the views of a level's folder back, one session for the views and
-# one for each mode's constraints, and fail if any check failed.
+# one for each mode's constraints at each corner, and fail if any check
+# failed. $(2) is the level's sign-off folder, whose constraints as read
+# name the reference registers that each SDC must name.
 define handoff_check
 	failed=0; \
-	for check in views $(HANDOFF_MODES); do \
+	for check in views $(handoff_mode_corners); do \
 	  echo "handoff: checking $(1), $$check"; \
 	  mkdir -p $(1)/logs; \
 	  log=$(1)/logs/check_$$check.log; \
-	  HANDOFF_OUT=$(1) HANDOFF_NAME=$(notdir $(1)) HANDOFF_CHECK=$$check \
+	  HANDOFF_OUT=$(1) HANDOFF_NAME=$(notdir $(1)) HANDOFF_CHECK=$$check HANDOFF_SIGNOFF=$(2) \
 	    $(HANDOFF_OPENROAD) flow/handoff_check.tcl > $$log 2>&1; \
 	  status=$$?; \
 	  grep -E "^(ok|FAIL|[0-9]+ hand-off|hand-off)" $$log; \
@@ -111,7 +118,7 @@ endef
 # Rules of one level: its copies, its views and its target.
 define handoff_level
 handoff-$(1): $(call handoff_files,$(1))
-	@$$(call handoff_check,$(HANDOFF_OUT)/$(1))
+	@$$(call handoff_check,$(HANDOFF_OUT)/$(1),$(abspath $(call handoff_signoff,$(1))))
 
 $(HANDOFF_OUT)/$(1)/$(1).odb: handoff-always
 	$$(call handoff_copy,$(call handoff_source,$(1)).odb)
@@ -133,9 +140,9 @@ $(HANDOFF_OUT)/$(1)/$(1).v: $(HANDOFF_OUT)/$(1)/$(1).odb scripts/write_netlist.t
 $(HANDOFF_OUT)/$(1)/$(1).spef: $(HANDOFF_OUT)/$(1)/$(1).odb $(HANDOFF_SCRIPTS)
 	$$(call handoff_session,HANDOFF_VIEW=parasitics $(HANDOFF_OPENROAD) flow/handoff.tcl)
 
-# each mode's constraints, resolved on the built tree
-$(HANDOFF_OUT)/$(1)/$(1)_%.sdc: $(HANDOFF_OUT)/$(1)/$(1).odb $(HANDOFF_OUT)/$(1)/$(1).spef $(HANDOFF_SCRIPTS) flow/corners.tcl $(wildcard constraints/*.sdc)
-	$$(call handoff_session,HANDOFF_VIEW=constraints HANDOFF_MODE=$$* $(HANDOFF_OPENROAD) flow/handoff.tcl)
+# each mode's constraints at one corner, resolved on the built tree
+$(HANDOFF_OUT)/$(1)/$(1)_%.sdc: $(HANDOFF_OUT)/$(1)/$(1).odb $(HANDOFF_OUT)/$(1)/$(1).spef $(HANDOFF_SCRIPTS) $(wildcard constraints/*.sdc)
+	$$(call handoff_session,HANDOFF_VIEW=constraints HANDOFF_MODE_CORNER=$$* $(HANDOFF_OPENROAD) flow/handoff.tcl)
 
 # functional timing model of one corner
 $(HANDOFF_OUT)/$(1)/$(1)_%.lib: $(HANDOFF_OUT)/$(1)/$(1).odb $(HANDOFF_OUT)/$(1)/$(1).spef $(HANDOFF_SCRIPTS) constraints/views/dmu_views.sdc $(wildcard constraints/*.sdc)
@@ -152,8 +159,8 @@ handoff-levels: $(foreach level,$(HANDOFF_BASE) $(HANDOFF_LEVELS),$(HANDOFF_OUT)
 handoff-faults: handoff-views-faults handoff-pins-fault
 
 # The check must fail on a copy of the base's views with a truncated GDS,
-# LEF and SPEF, a fast model that is the slow one renamed, an empty SDC and
-# a missing one.
+# LEF and SPEF, a fast model that is the slow one renamed, an empty SDC, a
+# missing one, and one whose clk and aclk reference registers are swapped.
 HANDOFF_FAULT_VIEWS = $(HANDOFF_FAULTS)/$(HANDOFF_BASE)
 handoff-views-faults: $(call handoff_files,$(HANDOFF_BASE))
 	rm -rf $(HANDOFF_FAULT_VIEWS)
@@ -163,16 +170,21 @@ handoff-views-faults: $(call handoff_files,$(HANDOFF_BASE))
 	  head -c $$(( $$(stat -c %s $(HANDOFF_OUT)/dmu/$$view) / 2 )) $(HANDOFF_OUT)/dmu/$$view > $(HANDOFF_FAULT_VIEWS)/$$view; \
 	done
 	sed 's/dmu_slow/dmu_fast/' $(HANDOFF_OUT)/dmu/dmu_slow.lib > $(HANDOFF_FAULT_VIEWS)/dmu_fast.lib
-	: > $(HANDOFF_FAULT_VIEWS)/dmu_scan_shift.sdc
-	rm $(HANDOFF_FAULT_VIEWS)/dmu_func.sdc
-	@! ( $(call handoff_check,$(HANDOFF_FAULT_VIEWS)) )
+	: > $(HANDOFF_FAULT_VIEWS)/dmu_scan_shift_fast.sdc
+	rm $(HANDOFF_FAULT_VIEWS)/dmu_func_slow.sdc
+	python3 -c 'import re, sys; path = sys.argv[1]; text = open(path).read(); \
+	  first, second = list(dict.fromkeys(re.findall(r"-reference_pin \[get_pins \{([^}]*)\}\]", text)))[:2]; \
+	  open(path, "w").write(text.replace(first, "\0").replace(second, first).replace("\0", second))' \
+	  $(HANDOFF_FAULT_VIEWS)/dmu_func_fast.sdc
+	@! ( $(call handoff_check,$(HANDOFF_FAULT_VIEWS),$(abspath $(call handoff_signoff,$(HANDOFF_BASE)))) )
 	grep -q "^FAIL  dmu.gds does not end" $(HANDOFF_FAULT_VIEWS)/logs/check_views.log
 	grep -q "^FAIL  dmu.lef: .*discarded due to errors" $(HANDOFF_FAULT_VIEWS)/logs/check_views.log
 	grep -q "^FAIL  dmu.spef: .*syntax error" $(HANDOFF_FAULT_VIEWS)/logs/check_views.log
 	grep -q "^FAIL  dmu_fast.lib: .* not faster" $(HANDOFF_FAULT_VIEWS)/logs/check_views.log
-	grep -q "^FAIL  dmu_func.sdc is missing" $(HANDOFF_FAULT_VIEWS)/logs/check_func.log
-	grep -q "^FAIL  dmu_scan_shift.sdc is empty" $(HANDOFF_FAULT_VIEWS)/logs/check_scan_shift.log
-	@echo "handoff check caught all six faults"
+	grep -q "^FAIL  dmu_func_slow.sdc is missing" $(HANDOFF_FAULT_VIEWS)/logs/check_func_slow.log
+	grep -q "^FAIL  dmu_scan_shift_fast.sdc is empty" $(HANDOFF_FAULT_VIEWS)/logs/check_scan_shift_fast.log
+	grep -q "^FAIL  dmu_func_fast.sdc: .* refer to other registers than sign-off" $(HANDOFF_FAULT_VIEWS)/logs/check_func_fast.log
+	@echo "handoff check caught all seven faults"
 
 # The pin comparison must fail on a level whose LEF is the base's but
 # whose pin order has rd7_req_valid and rd7_req_ready swapped.

@@ -6,6 +6,56 @@ set name $::env(HANDOFF_NAME)
 set view $::env(HANDOFF_VIEW)
 file mkdir $out
 
+# Read one corner's libraries alone. The shared setup reads the slow
+# libraries, so for the fast corner each path is mapped to its FF twin.
+# With ungated set, each library is read from a copy whose clock gates'
+# arcs lose their condition (ENA) + (!ENA * SE): OpenSTA passes no clock
+# edge through a gate whose SE is held at 1, as in scan shift, and its
+# registers would then drop out of the mean clock arrival that sign-off
+# takes with those arcs enabled.
+proc read_corner_libraries {corner {ungated 0}} {
+    set ::library_corner $corner
+    set ::library_ungated $ungated
+    set ::library_conditions 0
+    rename ::read_liberty ::read_liberty_as_given
+    proc ::read_liberty {path} {
+        if {$::library_corner eq "fast"} {
+            set path [string map {_SS_ _FF_} $path]
+        }
+        if {$::library_ungated} {
+            set path [ungated_copy $path]
+        }
+        read_liberty_as_given $path
+    }
+    uplevel #0 source flow/common.tcl
+    rename ::read_liberty {}
+    rename ::read_liberty_as_given ::read_liberty
+    if {$ungated && !$::library_conditions} {
+        error "no clock gate condition found in the libraries"
+    }
+}
+
+proc ungated_copy {path} {
+    global out
+    set file [open $path rb]
+    set text [read $file]
+    close $file
+    if {[string match *.gz $path]} {
+        set text [zlib gunzip $text]
+    }
+    set count [regsub -all {when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {} text]
+    if {!$count} {
+        return $path
+    }
+    incr ::library_conditions $count
+    file mkdir $out/logs/liberty
+    set copy $out/logs/liberty/[file rootname [file tail $path]].ungated.lib
+    set file [open $copy wb]
+    puts -nonewline $file $text
+    close $file
+    return $copy
+}
+
 switch $view {
     abstract {
         read_db $database
@@ -79,40 +129,29 @@ switch $view {
     }
 
     constraints {
-        # Resolve the port budgets on the built tree and the extracted wires.
-        # With both corners loaded, each budget refers to the register that
-        # lies nearest the mean clock arrival at either corner.
-        set mode $::env(HANDOFF_MODE)
-        source flow/corners.tcl
-        read_db $database
-        foreach corner {slow fast} {
-            read_spef -corner $corner $out/$name.spef
+        # Resolve the port budgets on the built tree and the extracted wires
+        # of one corner alone, as sign-off reads them. Each budget then refers
+        # to the register nearest that corner's mean clock arrival, where a
+        # session with both corners would pick one register for the two.
+        if {![regexp {^(.+)_(slow|fast)$} $::env(HANDOFF_MODE_CORNER) -> mode corner]} {
+            error "no mode and corner in $::env(HANDOFF_MODE_CORNER)"
         }
+        read_corner_libraries $corner 1
+        read_db $database
+        read_spef $out/$name.spef
         set ::clock_tree_built 1
-        puts "reading constraints/dmu_$mode.sdc"
+        puts "reading constraints/dmu_$mode.sdc at the $corner corner"
         read_sdc constraints/dmu_$mode.sdc
 
-        puts "writing $out/${name}_$mode.sdc"
-        write_sdc -no_timestamp -digits 3 $out/${name}_$mode.sdc
+        puts "writing $out/${name}_${mode}_$corner.sdc"
+        write_sdc -no_timestamp -digits 3 $out/${name}_${mode}_$corner.sdc
     }
 
     timing {
-        # Read one corner's libraries alone. With both corners in one session
-        # the fast model would get the slow clock-to-output. The shared setup
-        # reads the slow libraries, so for the fast corner each path is mapped
-        # to its FF twin.
+        # With both corners in one session the fast model would get the
+        # slow clock-to-output.
         set corner $::env(HANDOFF_CORNER)
-        if {$corner eq "fast"} {
-            rename read_liberty read_slow_liberty
-            proc read_liberty {path} {
-                read_slow_liberty [string map {_SS_ _FF_} $path]
-            }
-        }
-        source flow/common.tcl
-        if {$corner eq "fast"} {
-            rename read_liberty {}
-            rename read_slow_liberty read_liberty
-        }
+        read_corner_libraries $corner
         read_db $database
         read_spef $out/$name.spef
         set ::clock_tree_built 1

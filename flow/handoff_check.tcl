@@ -137,6 +137,39 @@ proc pin_order {path} {
     return $lines
 }
 
+# Reference pin of every port delay in a written SDC, by port, clock and
+# side, where the delay has one
+proc delay_references {path} {
+    set found {}
+    set file [open $path]
+    set text [string map [list "\\\n" " "] [read $file]]
+    close $file
+    foreach line [split $text "\n"] {
+        if {![regexp {^set_(input|output)_delay } $line]} continue
+        if {![regexp {\[get_ports \{(.*)\}\]\s*$} $line -> ports]
+            && ![regexp {\[get_ports (\S+)\]\s*$} $line -> ports]} {
+            fail "[file tail $path]: no ports in: $line"
+            continue
+        }
+        set clock ""
+        regexp {\-clock \[get_clocks (?:\{([^\}]*)\}|([^\s\]]+))\]} $line -> clock bare
+        append clock [expr {[info exists bare] ? $bare : ""}]
+        if {$clock eq ""} {
+            fail "[file tail $path]: no clock in: $line"
+            continue
+        }
+        set side [expr {[string match "* -min *" $line] ? "min" : "max"}]
+        set pin ""
+        if {[regexp {\-reference_pin \[get_pins (?:\{([^\}]*)\}|([^\s\]]+))\]} $line -> braced bare]} {
+            set pin $braced$bare
+        }
+        foreach port $ports {
+            dict set found "$port $clock $side" $pin
+        }
+    }
+    return $found
+}
+
 # Finish with the count of failed checks
 proc finish {what} {
     global failures
@@ -422,8 +455,51 @@ switch $check {
     }
 
     default {
-        # Read one mode's constraints without the project's Tcl
+        # Every port delay must refer to the register that sign-off took at
+        # the same mode and corner.
         set sdc [present ${name}_$check.sdc]
+        if {$sdc ne "" && [info exists ::env(HANDOFF_SIGNOFF)] && $::env(HANDOFF_SIGNOFF) ne ""} {
+            regexp {^(.+)_(slow|fast)$} $check -> mode corner
+            set signoff_corner [dict get {slow SS fast FF} $corner]
+            set signoff_sdc $::env(HANDOFF_SIGNOFF)/timing/$mode/$signoff_corner/effective.sdc
+            if {![file exists $signoff_sdc]} {
+                fail "no sign-off constraints at $mode/$signoff_corner to compare with ($signoff_sdc)"
+            } else {
+                set ours [delay_references $sdc]
+                set theirs [delay_references $signoff_sdc]
+                set differ {}
+                set missing {}
+                set pins {}
+                dict for {key pin} $theirs {
+                    if {![dict exists $ours $key]} {
+                        lappend missing $key
+                    } elseif {[dict get $ours $key] ne $pin} {
+                        lappend differ [list $key [dict get $ours $key] $pin]
+                    } elseif {$pin ne ""} {
+                        dict set pins [lindex $key 1] $pin 1
+                    }
+                }
+                set extra [lmap key [dict keys $ours] {expr {[dict exists $theirs $key] ? [continue] : $key}}]
+                if {[llength $missing]} {
+                    fail "${name}_$check.sdc lacks [llength $missing] port delays of sign-off's, such as {[lindex $missing 0]}"
+                }
+                if {[llength $extra]} {
+                    fail "${name}_$check.sdc has [llength $extra] port delays that sign-off has not, such as {[lindex $extra 0]}"
+                }
+                if {[llength $differ]} {
+                    lassign [lindex $differ 0] key ours_pin theirs_pin
+                    fail "${name}_$check.sdc: [llength $differ] port delays refer to other registers than sign-off at $mode/$signoff_corner, such as [lindex $key 0] ($ours_pin, sign-off $theirs_pin)"
+                } elseif {![dict size $pins]} {
+                    fail "${name}_$check.sdc: no port delay has a reference register"
+                } else {
+                    dict for {clock names} $pins {
+                        ok "${name}_$check.sdc: $clock port delays refer to [dict keys $names], as sign-off at $mode/$signoff_corner"
+                    }
+                }
+            }
+        }
+
+        # Read one mode's constraints without the project's Tcl
         if {$sdc ne "" && [llength $ports] && [read_view ${name}_$check.sdc [list read_sdc $sdc]]} {
             set clocks [lsort [lmap clock [all_clocks] {get_name $clock}]]
             if {$clocks ne {aclk clk}} {

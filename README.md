@@ -208,7 +208,7 @@ cores). Other targets:
 | `make eco-tree-REV`, `eco-bench-REV`, `eco-synth-REV`, `eco-early-REV` | the patched copy of revision REV (`dmu_overrun`, `dmu_coalesce`, `dmu_mask_guard`), its bench, its synthesis, and its early sign-off on that netlist |
 | `make eco-patch-REV`, `eco-layout-REV`, `eco-signoff-REV` | the revision's netlist patch, its ECO on the parent's routed database through fill and GDS, and its sign-off and own checks |
 | `make eco-proof-dmu_mask_guard`, `eco-picture-dmu_mask_guard` | the proof of the metal-only edits against the revision's synthesis, and the picture of its spares and rerouted wires |
-| `make handoff` | for each level: routed database, GDS, LEF, Liberty at both corners, netlist, SPEF, an SDC for each mode and the pin order, in build/handoff/LEVEL |
+| `make handoff` | for each level: routed database, GDS, LEF, Liberty at both corners, netlist, SPEF, an SDC for each mode and corner and the pin order, in build/handoff/LEVEL, read back and compared with the level's sign-off run (after `make signoff`) |
 | `make check-faults` | feeds each own check a faulty input, which it must reject |
 | `make fast-tree`, `fast-STAGE` | the faster grade's tree in build/fast (the `dmu_mask_guard` copy with the base's flow scripts and fast/tree laid over them), and one of its stages by the base's rules (`synth` to `gds`), in build/fast/build/flow |
 | `make fast-classes`, `fast-ci`, `fast-early`, `fast-signoff` | worst slack by clock pair and port class on one stage (`FAST_CLASSES_STAGE`), the grade's CI part, its early sign-off, and its whole sign-off with its own checks |
