@@ -338,9 +338,10 @@ these checks failing on damaged views, on an SDC whose ``clk`` and
 ``aclk`` reference registers are swapped, and on a pin order with two
 pins swapped.
 
-The views of the first three levels were written from the databases and
-GDS that their recorded sign-off run judged (run 09), and those of
-``dmu_mask_guard`` from run 10's, whose LEF pins and pin order compare
+The views of all five levels were written by ``make handoff`` at commit
+4a4986c from the databases and GDS of run 16, the closing run of release
+1.2, and read back against its sign-off runs. Every SDC names sign-off's
+reference registers, and every level's LEF pins and pin order compare
 equal with the base's.
 
 Revisions
@@ -450,17 +451,14 @@ What differs for integration:
   order with the base's. Its timing models are ``dmu_fast_slow.lib`` and
   ``dmu_fast_fast.lib`` in that folder. The base's own fast-corner model
   is also named ``dmu_fast.lib``, in ``build/handoff/dmu``; the folder
-  tells them apart. The views were written from run 13's database and
-  read back (``make handoff-dmu_fast``): the netlist links with its 1,272
-  ports, the LEF's pins match it (131 on M4, 1,141 on M5), the fast
-  model is faster than the slow one at every output, and each mode's
-  SDC (with the 833 and 1666 ps clocks) reads on the netlist. ``make
-  handoff HANDOFF_LEVELS="dmu dmu_fast"``, with the base rebuilt on this
-  machine from the release's rules (48,097 instances, setup +13.4 ps
-  after the ECO stage's repair, as in run 09), found the grade's 1,274
-  LEF pins equal to the base's in name, direction, layer and shape, and
-  its 1,272 signal pins in the base's order. The revisions' views were
-  not written again in that run.
+  tells them apart. The views were written from run 16's database,
+  which repeats run 13's, and read back: the netlist links with its
+  1,272 ports, the LEF's pins match it (131 on M4, 1,141 on M5), the
+  fast model is faster than the slow one at every output, and each
+  mode's SDC at each corner (with the 833 and 1666 ps clocks) reads on
+  the netlist and names the reference registers of the grade's sign-off
+  run. Its 1,274 LEF pins equal the base's in name, direction, layer and
+  shape, and its 1,272 signal pins are in the base's order.
 
 Estimates and unchecked items
 -----------------------------

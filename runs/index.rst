@@ -256,3 +256,12 @@ Runs
      - 
      - 
      - 
+   * - 16 closing run of release 1.2 from a clean clone, all five levels (recorded)
+     - dafbdf0
+     - GDS and whole sign-off of the five levels: SIGNOFF PASS for ``dmu``, ``dmu_overrun``, ``dmu_coalesce`` and ``dmu_mask_guard`` with every own check and ``--release``; ``dmu_fast`` SIGNOFF OPEN (slack) and its skew check fails, as in run 13; every recorded figure equals run 11's and run 13's
+     - +13.4 (base), +0.8 (``dmu_mask_guard``), -19.1 (``dmu_fast``), sign-off, SS
+     - 
+     - +2.4 (base), +4.1 (``dmu_mask_guard``), -0.4 (``dmu_fast``), sign-off, FF
+     - 
+     - 0 (router); deck passes
+     - 

@@ -11,38 +11,40 @@ a clock. The block is hardened flat as `dmu` in ASAP7 at 1.06 GHz
 
 <img src="runs/routed.png" width="560" alt="Routed dmu: bank row along the north edge, receive buffers at the south-east corner, write log at the south-west, pins on the south and west edges">
 
-**Release 1.2, in progress.** A faster grade, `dmu_fast`, implements
-the function of `dmu_mask_guard` again for 1.2 GHz (833 ps on `clk`,
-1666 ps on `aclk`) in the same outline, pin sides, pin layers and pin
-order, from synthesis to GDS in a tree of its own (fast/). It is **not
-signed off**: its sign-off run (run 13, on the stages of commit 7c1d515)
-passes every check but slack, with setup at SS 19.1 ps short on
-`cycle_start` and hold at FF 0.4 ps short on one SRAM pin, and the own
-skew check finds two gated branches about 1 ps over the FF budget. Three
+**Release 1.2.** One `make signoff SIGNOFF_FLAGS=--record` on a clean
+clone of commit dafbdf0, with `build/` linked to an empty folder, rebuilt
+all five levels to GDS (run 16, runs/16_release.rst). It gave SIGNOFF
+PASS for the base `dmu` and the revisions `dmu_overrun`, `dmu_coalesce`
+and `dmu_mask_guard`, every own check passed at each of them, and
+`signoff run --release` then passed for each. Every figure that
+runs/signoff.csv records for the four equals release 1.1's (run 11), so
+their layouts repeat it. `make handoff` wrote the views of all five
+levels from run 16's databases at commit 4a4986c. Each mode's SDC now
+comes for each corner and names the same reference registers as the
+sign-off run of that mode and corner, which the read-back compares.
+
+The faster grade `dmu_fast` implements the function of `dmu_mask_guard`
+again for 1.2 GHz (833 ps on `clk`, 1666 ps on `aclk`) in the same
+outline, pin sides, pin layers and pin order, from synthesis to GDS in a
+tree of its own (fast/). It is **not signed off**, and the release goes
+on without it. Its sign-off run passes every check but slack, with setup
+at SS 19.1 ps short on `cycle_start` and hold at FF 0.4 ps short on one
+SRAM pin, and the own skew check finds two gated branches about 1 ps
+over the FF budget (run 13, repeated figure for figure by run 16). Three
 attempts at 833 ps (runs 12 to 14) and an ECO timed against sign-off's
 reference register (run 15) did not close it, so those items stand in
-signoff/pending. By the flow's own timing at SS on run 13's final
-database, the grade meets 855 ps on `clk` and 1710 ps on `aclk`
-(1.17 GHz); sign-off was not run at that period, and the hold miss does
-not depend on the period. The closing run of release 1.2 (all five
-levels from a clean checkout) has not run, so release 1.1 below is the
-current release.
+signoff/pending, and `make signoff` fails on the grade after every level
+has run. By the flow's own timing at SS on its final database, the grade
+meets 855 ps on `clk` and 1710 ps on `aclk` (1.17 GHz); sign-off was not
+run at that period, and the hold miss does not depend on the period.
 
-**Release 1.1.** All four levels are signed off. One `make signoff` on a
-clean clone of commit b9ecccb, with `build/` linked to an empty folder,
-rebuilt the base `dmu` to GDS and gave SIGNOFF PASS, then built the
-revisions `dmu_overrun`, `dmu_coalesce` and `dmu_mask_guard` as ECOs on
-their parents' routed databases and gave SIGNOFF PASS for each, and the
-project's own checks passed at every level. `signoff run --release` then
-passed for each level (run 11, runs/11_release.rst). `dmu_mask_guard` is
-a metal-only revision of `dmu_coalesce` that refuses a `SOURCE_MASK`
-write while a commit is open or waiting (interface specification,
-section for the revision): 12 spare cells are rewired, and no cell is
-added, removed, moved, resized or swapped. The base and the first two
-revisions reproduced run 09 figure for figure, so the table below, from
-run 09 on the RTL of commit 8717f47 (frozen), holds for release 1.1. The
-table is the base's; the revisions follow under Status. Release 1.0 is
-commit d91deb3.
+`dmu_mask_guard` is a metal-only revision of `dmu_coalesce` that refuses
+a `SOURCE_MASK` write while a commit is open or waiting (interface
+specification, section for the revision): 12 spare cells are rewired,
+and no cell is added, removed, moved, resized or swapped. The table below
+is the base's, from run 09 on the RTL of commit 8717f47 (frozen), which
+runs 11 and 16 repeated; the revisions follow under Status. Release 1.1
+is commit b9ecccb (run 11) and release 1.0 is commit d91deb3.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -68,9 +70,10 @@ commit d91deb3.
 
 Targets of the faster grade `dmu_fast` against its measured figures,
 beside the base's (run 13 for `dmu_fast`, on the stages of commit
-7c1d515; run 09 for `dmu`):
+7c1d515, which run 16 repeated on commit dafbdf0; run 09 for `dmu`,
+which runs 11 and 16 repeated):
 
-| Target | Specification | `dmu_fast` (run 13) | `dmu` (run 09) |
+| Target | Specification | `dmu_fast` (runs 13, 16) | `dmu` (runs 09, 11, 16) |
 |---|---|---|---|
 | Clocks | `clk` 833 ps and `aclk` 1666 ps (grade); 943 and 1886 ps (base) | 833 and 1666 ps | 943 and 1886 ps |
 | Setup at SS, 5% OCV, 28 ps uncertainty | slack not negative | **-19.1 ps** (`cycle_start`, 30 endpoints); +53.9 ps (TT), +91.7 ps (FF) | +13.4 ps |
@@ -168,10 +171,11 @@ equal.
 | `dmu_overrun` | SIGNOFF PASS, release PASS | +2.4 / +4.1 | 21, 0 (0.04%) | all pass |
 | `dmu_coalesce` | SIGNOFF PASS, release PASS | +0.8 / +4.1 | 176, 2 (0.37%) | all pass; apply loop +13.5 ps |
 | `dmu_mask_guard` | SIGNOFF PASS, release PASS | +0.8 / +4.1 | 0, 0 against `dmu_coalesce` (0.37% with it, against the base) | all pass; apply loop +13.5 ps |
+| `dmu_fast` | SIGNOFF OPEN (slack), release not run | **-19.1** / **-0.4** | | skew fails (+9.0 and +9.2 ps at FF, budget 8); the rest pass; apply loop +34.1 ps |
 
-Run 11 gave these verdicts for all four levels; the figures of the first
-three rows are run 09's, which run 11 repeated, and those of the last
-are run 11's, equal to run 10's.
+Run 16 gave these verdicts for all five levels; its figures equal run
+11's for the first four rows (run 09's for the first three, run 10's for
+the fourth) and run 13's for `dmu_fast`.
 
 ## Building and testing
 
@@ -216,13 +220,14 @@ cores). Other targets:
 
 Every stage reruns only when the content of its own inputs changes, so
 a new checkout over a kept build folder rebuilds nothing. On this machine
-(15 cores, 47 GB) `make signoff` took 79 minutes from an empty
-build folder to GDS (61 to the end of detailed routing on 12 threads, 15
-in the ECO stage), and the base's sign-off run 11 minutes on 8 jobs;
-the two revisions took 106 minutes more, each with its own sign-off run. One detailed route takes up to 25 GB,
-so every stage that routes takes a lock file (build/route.lock) first,
-and builds of several levels started side by side in one checkout take
-turns there.
+(15 cores, 47 GB), with `make fast-gds` started beside it in the same
+checkout, `make signoff` took 4 hours 45 minutes from an empty build
+folder for all five levels (run 16): the base reached GDS in 111
+minutes, its sign-off took 12 more, the three revisions 2 hours 25
+minutes with their sign-off runs, and `dmu_fast`'s sign-off and own
+checks 17 minutes. One detailed route takes up to 25 GB, so every stage
+that routes takes a lock file (build/route.lock) first, and builds of
+several levels started side by side in one checkout take turns there.
 
 ## Layout of the repository
 
