@@ -11,7 +11,7 @@ a clock. The block is hardened flat as `dmu` in ASAP7 at 1.06 GHz
 
 <img src="runs/routed.png" width="560" alt="Routed dmu: bank row along the north edge, receive buffers at the south-east corner, write log at the south-west, pins on the south and west edges">
 
-**Release 1.2.** One `make signoff SIGNOFF_FLAGS=--record` on a clean
+**Release 1.2** is commit 9b270e2. One `make signoff SIGNOFF_FLAGS=--record` on a clean
 clone of commit dafbdf0, with `build/` linked to an empty folder, rebuilt
 all five levels to GDS (run 16, runs/16_release.rst). It gave SIGNOFF
 PASS for the base `dmu` and the revisions `dmu_overrun`, `dmu_coalesce`
