@@ -34,6 +34,23 @@ dmu_coalesce,setup_slack_ns,0.000765
 dmu_coalesce,synth_cells,41265
 dmu_coalesce,timed_endpoints,28716
 dmu_coalesce,wire_length_um,454176
+dmu_fast,bench_apply_rate,4
+dmu_fast,bench_commit_clocks,73
+dmu_fast,bench_read_latency,5
+dmu_fast,bench_read_rate,16
+dmu_fast,cell_area_um2,6706.64
+dmu_fast,core_area_um2,27207.4
+dmu_fast,die_area_um2,28742.4
+dmu_fast,excepted_endpoints,5180
+dmu_fast,exceptions,7
+dmu_fast,hold_slack_ns,-0.000444
+dmu_fast,max_delays_ns,12.499
+dmu_fast,period_ns,0.833
+dmu_fast,power_mw,183.407
+dmu_fast,setup_slack_ns,-0.019135
+dmu_fast,synth_cells,41371
+dmu_fast,timed_endpoints,28716
+dmu_fast,wire_length_um,462098
 dmu_mask_guard,bench_apply_rate,4
 dmu_mask_guard,bench_commit_clocks,73
 dmu_mask_guard,bench_read_latency,5
@@ -70,20 +87,3 @@ dmu_overrun,setup_slack_ns,0.002429
 dmu_overrun,synth_cells,41013
 dmu_overrun,timed_endpoints,28716
 dmu_overrun,wire_length_um,451456
-dmu_fast,bench_apply_rate,4
-dmu_fast,bench_commit_clocks,73
-dmu_fast,bench_read_latency,5
-dmu_fast,bench_read_rate,16
-dmu_fast,cell_area_um2,6706.64
-dmu_fast,core_area_um2,27207.4
-dmu_fast,die_area_um2,28742.4
-dmu_fast,excepted_endpoints,5180
-dmu_fast,exceptions,7
-dmu_fast,hold_slack_ns,-0.000444
-dmu_fast,max_delays_ns,12.499
-dmu_fast,period_ns,0.833
-dmu_fast,power_mw,183.407
-dmu_fast,setup_slack_ns,-0.019135
-dmu_fast,synth_cells,41371
-dmu_fast,timed_endpoints,28716
-dmu_fast,wire_length_um,462098
