@@ -338,8 +338,8 @@ these checks failing on damaged views, on an SDC whose ``clk`` and
 ``aclk`` reference registers are swapped, and on a pin order with two
 pins swapped.
 
-The views of all five levels were written by ``make handoff`` at commit
-4a4986c from the databases and GDS of run 16, the closing run of release
+The views of all five levels were written by ``make handoff`` (commits
+4a4986c and 70a401d, whose hand-off scripts are the same) from the databases and GDS of run 16, the closing run of release
 1.2, and read back against its sign-off runs. Every SDC names sign-off's
 reference registers, and every level's LEF pins and pin order compare
 equal with the base's.

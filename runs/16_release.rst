@@ -119,8 +119,8 @@ the run, so its times are not comparable with run 11's.
 Hand-off views
 --------------
 
-``make handoff`` (commit 4a4986c) wrote every level's views from this
-run's databases and compared the reference register of every port delay
+``make handoff`` (commit 4a4986c, level by level) wrote every level's
+views from this run's databases and compared the reference register of every port delay
 in each mode's SDC at each corner with the constraints that the level's
 sign-off run read (``timing/MODE/CORNER/effective.sdc``).
 
@@ -163,6 +163,12 @@ hand-off scripts of commit 4a4986c copied into it, as ``make
 handoff-dmu_fast`` does. ``make handoff-faults`` caught all seven damaged
 views, the swapped reference registers among them, and the swapped
 pins.
+
+After the release commit, the checkout of the run was brought to commit
+70a401d, whose hand-off scripts equal 4a4986c's, and one ``make
+handoff`` wrote the four released levels' views again and read all five
+back in 1,603 s (exit 0), with the same reference registers. The
+grade's views were up to date there and were read back, not rewritten.
 
 The views that the earlier script wrote, one SDC a mode with both
 corners loaded, were written again on the base and on ``dmu_overrun``

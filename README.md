@@ -19,7 +19,8 @@ and `dmu_mask_guard`, every own check passed at each of them, and
 `signoff run --release` then passed for each. Every figure that
 runs/signoff.csv records for the four equals release 1.1's (run 11), so
 their layouts repeat it. `make handoff` wrote the views of all five
-levels from run 16's databases at commit 4a4986c. Each mode's SDC now
+levels from run 16's databases (commit 70a401d, the same scripts as the
+release). Each mode's SDC now
 comes for each corner and names the same reference registers as the
 sign-off run of that mode and corner, which the read-back compares.
 
