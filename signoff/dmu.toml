@@ -30,6 +30,14 @@ model = ["rtl/macros/fakeram7_256x34.sv"]
 name = "fakeregfile_64x64"
 model = ["rtl/macros/fakeregfile_64x64.sv"]
 
+# directed bench of the counters across a core reset that meets a
+# completing commit
+[[extra_bench]]
+top = "counter_reset_tb"
+files = ["tb/counter_reset_tb.sv"]
+inc = ["tb"]
+plusargs = ["+run=counter_reset"]
+
 # scan
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
