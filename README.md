@@ -100,7 +100,10 @@ estimates.
 Closed: the interface specification and the plan, the protocol models,
 the full RTL, the reference model and the self-checking bench (eleven
 runs, coverage 99.2% of lines and 97.6% of branches, mutants 96.7% and
-100%), constraints for both modes, and the team's own stages from
+100%), a directed bench of the counters across a core reset that meets a
+completing commit (tb/counter_reset_tb.sv; the coverage and mutant
+checks run it beside the main bench, and fail when it fails, but a
+release counts the main bench alone), constraints for both modes, and the team's own stages from
 floorplan through routing, the ECO stage, fill and GDS. Each stage reruns
 when the content of its own inputs changes. signoff/pending holds only the rows of `dmu_fast`; the released levels have none.
 
