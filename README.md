@@ -199,9 +199,9 @@ patched copies, each revision's synthesis with `signoff run --early` and
 its own configuration on that netlist, and the flows of `dmu` and of
 `dmu_fast` through global placement, each with its own checks, the
 floorplan and scan check and `signoff run --early` on the placed
-database. From a fresh clone of commit a2b56d5 with an empty HOME it
-passed in 914 s (`.ci/run`, niced while the closing run used the
-cores). Other targets:
+database. From a fresh clone of commit 85ba772 with an empty HOME it
+passed in 1,370 s (`.ci/run`, niced while a detailed route of the base
+used the cores; 914 s at commit a2b56d5 beside the closing run). Other targets:
 
 | Target | What it does |
 |---|---|
