@@ -67,7 +67,10 @@ with no clock edge needed. A response that was due is lost. The write log, the
 receive queues, the credit counts, the commit state, the sticky errors,
 the counters and the core configuration (source ID and source mask) are
 cleared. The replica banks keep their contents, but you must treat them as
-stale (see Chip integration). Records in flight are lost.
+stale (see Chip integration). Records in flight are lost. An event of the
+clocks before ``rst_n`` falls is not counted after the release, even one
+still on its way to its counter, so every counter reads 0 until the first
+event after the reset.
 
 The AXI4-Lite port keeps working. An access to a core register (address
 0x100 and up) while the core is in reset ends with SLVERR and has no

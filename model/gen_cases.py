@@ -481,7 +481,55 @@ def core_reset():
     scenario.board_reset()
     first_after_reset(scenario)
     scenario.random_cycle(8)
+    counted_resets(scenario)
     return scenario
+
+
+COMMIT_RESET_OFFSETS = range(4)
+EVENT_RESET_OFFSETS = range(2)
+
+
+def counted_resets(scenario):
+    """Core resets of every unit in the clocks after a counted event: the
+    completion of a commit, records issued in the middle of one, a local
+    write accepted and a parity error. Each reset is followed by the
+    configuration, and each reset after a completed commit by a commit
+    that counts."""
+    rng = scenario.rng
+    for _ in COMMIT_RESET_OFFSETS:
+        scenario.random_cycle(2)
+        scenario.board_reset()
+        scenario.configure(0, 0xFFFF)
+        scenario.random_cycle(2)
+
+    # stop a distinct-bank commit in the middle of its apply
+    cycle = scenario.open_cycle()
+    for round_number in range(7):
+        for source in range(16):
+            address = 16 * round_number + (source ^ round_number)
+            assert scenario.write(source, address, rng.getrandbits(32))
+    for source in range(16):
+        cycle.delays[source] = 3
+    scenario.deliver()
+    scenario.cycle_start()
+    scenario.board_reset()
+    scenario.configure(0, 0xFFFF)
+
+    # stop a design cycle after its first local write
+    for _ in EVENT_RESET_OFFSETS:
+        scenario.open_cycle()
+        for source in sorted(scenario.active):
+            for _ in range(2):
+                assert scenario.write(source, rng.randrange(4096), rng.getrandbits(32))
+        scenario.deliver()
+        scenario.board_reset()
+        scenario.configure(0, 0xFFFF)
+
+    # the testbench reads a never-written word before each of these
+    for _ in EVENT_RESET_OFFSETS:
+        scenario.board_reset()
+        scenario.configure(0, 0xFFFF)
+    scenario.random_cycle(2)
 
 
 def axi_reset():

@@ -30,13 +30,11 @@ model = ["rtl/macros/fakeram7_256x34.sv"]
 name = "fakeregfile_64x64"
 model = ["rtl/macros/fakeregfile_64x64.sv"]
 
-# directed bench of the counters across a core reset that meets a
-# completing commit
-[[extra_bench]]
-top = "counter_reset_tb"
-files = ["tb/counter_reset_tb.sv"]
-inc = ["tb"]
-plusargs = ["+run=counter_reset"]
+# A commit that completes in the clock before rst_n falls must not be
+# counted after the release.
+[[fault]]
+patch = "tests/cases/commit_completed_reset.diff"
+fails = "bench:run/test=core_reset"
 
 # scan
 [[inserted]]

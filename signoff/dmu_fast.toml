@@ -38,6 +38,12 @@ model = ["rtl/macros/fakeram7_256x34.sv"]
 name = "fakeregfile_64x64"
 model = ["rtl/macros/fakeregfile_64x64.sv"]
 
+# A commit that completes in the clock before rst_n falls must not be
+# counted after the release.
+[[fault]]
+patch = "tests/cases/commit_completed_reset.diff"
+fails = "bench:run/test=core_reset"
+
 # scan
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -1,7 +1,8 @@
-diff -ru a/model/dmu_model.py b/model/dmu_model.py
+diff --git a/model/dmu_model.py b/model/dmu_model.py
+index 5742e98..b8769f9 100644
 --- a/model/dmu_model.py
 +++ b/model/dmu_model.py
-@@ -30,7 +30,7 @@
+@@ -30,7 +30,7 @@ ERROR_COMMIT_OVERFLOW = 1 << 5
  ERROR_OVERRUN = 1 << 6
  ERROR_ALL = 0x7F
  
@@ -10,7 +11,7 @@ diff -ru a/model/dmu_model.py b/model/dmu_model.py
  SOURCE_MASK_RESET = 0x0001
  
  # register map: address -> (name, access, clock)
-@@ -410,7 +410,10 @@
+@@ -410,7 +410,10 @@ class Dmu:
              return SLVERR, 0
          return OKAY, self.register_value(name)
  
@@ -22,7 +23,7 @@ diff -ru a/model/dmu_model.py b/model/dmu_model.py
          entry = REGISTERS.get(address & 0xFFC)
          if entry is None:
              return DECERR
-@@ -430,6 +433,8 @@
+@@ -430,6 +433,8 @@ class Dmu:
          elif name == "SOURCE_ID":
              self.source_id = data & 0xF
          elif name == "SOURCE_MASK":
@@ -31,7 +32,7 @@ diff -ru a/model/dmu_model.py b/model/dmu_model.py
              self.source_mask = data & 0xFFFF
          elif name == "ERROR":
              self.errors &= ~data & ERROR_ALL
-@@ -774,6 +779,34 @@
+@@ -774,6 +779,34 @@ def selftest():
      _check(dmu.errors == 0 and dmu.commit_done(), "core reset clears the bit")
      cases += 1
  
@@ -66,10 +67,11 @@ diff -ru a/model/dmu_model.py b/model/dmu_model.py
      # arbitrate bank conflicts
      results, conflicts = schedule_reads([(0, p, address_in_bank(5, p)) for p in range(16)])
      _check([r[3] for r in results] == [5 + p for p in range(16)], "one bank, 16 ports")
-diff -ru a/model/gen_cases.py b/model/gen_cases.py
+diff --git a/model/gen_cases.py b/model/gen_cases.py
+index 0de2ca6..0a1c89f 100644
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -8,8 +8,8 @@
+@@ -8,8 +8,8 @@ import sys
  from collections import deque
  
  sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -80,7 +82,7 @@ diff -ru a/model/gen_cases.py b/model/gen_cases.py
  
  CASES = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))),
                       "tests", "cases")
-@@ -22,11 +22,28 @@
+@@ -22,11 +22,28 @@ TAG_RESET = 0x14
  TAG_READS = 0x15
  TAG_INJECT = 0x17
  TAG_GROUPS = 0x18
@@ -109,7 +111,7 @@ diff -ru a/model/gen_cases.py b/model/gen_cases.py
  
  class Cycle:
      def __init__(self, number):
-@@ -182,6 +199,16 @@
+@@ -182,6 +199,16 @@ class Scenario:
          self.dmu.axi_write(ADDRESS["ERROR"], ERROR_ALL)
          return outcome
  
@@ -126,7 +128,7 @@ diff -ru a/model/gen_cases.py b/model/gen_cases.py
      def reads(self, requests):
          results, conflicts = schedule_reads(requests)
          self.items.append(("reads", results, conflicts))
-@@ -215,6 +242,16 @@
+@@ -215,6 +242,16 @@ class Scenario:
                  out.append(f"// record on link {link}, {outcome}")
                  out.append(word((TAG_INJECT << 56) | (link << 48) | (errors << 40) | 1))
                  out.append(word(record.encode()))
@@ -143,12 +145,16 @@ diff -ru a/model/gen_cases.py b/model/gen_cases.py
              elif kind == "reads":
                  _, results, conflicts = item
                  out.append(f"// read schedule, {len(results)} reads, {conflicts} conflicts")
-@@ -486,9 +523,164 @@
-     scenario.board_reset()
+@@ -487,6 +524,7 @@ def core_reset():
      first_after_reset(scenario)
      scenario.random_cycle(8)
+     counted_resets(scenario)
 +    mask_guard_cases(scenario)
      return scenario
+ 
+ 
+@@ -537,6 +575,160 @@ def counted_resets(scenario):
+     scenario.random_cycle(2)
  
  
 +MASK_OFFSETS = range(-2, 3)
@@ -308,7 +314,7 @@ diff -ru a/model/gen_cases.py b/model/gen_cases.py
  def axi_reset():
      scenario = Scenario("axi_reset", 5, source_id=2, mask=0x007F)
      rng = scenario.rng
-@@ -506,6 +698,11 @@
+@@ -554,6 +746,11 @@ def axi_reset():
      scenario.cycle_start()
      scenario.deliver(scenario.active - {4, 6})
      assert scenario.dmu.commit is not None
@@ -320,7 +326,7 @@ diff -ru a/model/gen_cases.py b/model/gen_cases.py
      scenario.settle()
      assert scenario.dmu.commit is None
  
-@@ -524,6 +721,13 @@
+@@ -572,6 +769,13 @@ def axi_reset():
      scenario.settle()
      scenario.leaving = set()
      scenario.random_cycle(6)
