@@ -265,3 +265,12 @@ Runs
      - 
      - 0 (router); deck passes
      - 
+   * - 17 function checks of every level on the bench with counted resets
+     - c0958a6
+     - no layout change (databases rebuilt by the make rules); sign-off's lock, design, bench, gatesim, coverage, mutant and fault checks of the five levels, all passing
+     - not run (run 16's figures stand)
+     - 
+     - not run
+     - 
+     - not run
+     - 

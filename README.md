@@ -24,6 +24,14 @@ release). Each mode's SDC now
 comes for each corner and names the same reference registers as the
 sign-off run of that mode and corner, which the read-back compares.
 
+After release 1.2 the main bench's core_reset run gained core resets in
+the clocks after each counted event, and sign-off gained a planted fault
+that loses the reset of the sequencer's commit completion (commit
+c0958a6). The layouts did not change. Run 17 ran sign-off's bench,
+gatesim, coverage, mutant and fault checks of all five levels on that
+bench and passed every one of them at every level
+(runs/17_counted_resets.rst). The whole sign-off was not run again.
+
 The faster grade `dmu_fast` implements the function of `dmu_mask_guard`
 again for 1.2 GHz (833 ps on `clk`, 1666 ps on `aclk`) in the same
 outline, pin sides, pin layers and pin order, from synthesis to GDS in a
@@ -90,7 +98,8 @@ which runs 11 and 16 repeated):
 | Scan shift, four-state | every chain; no control output unknown | 8 chains, 6,259 flops; 58 outputs | same |
 | Power | none given | 183.4 mW at TT, 164.0 mW of it the SRAMs' | 161.7 mW |
 
-The bench figures come from the bench runs of the whole sign-off run.
+The bench figures come from run 17's bench runs, which gave the same
+figures at every level.
 Paths through the SRAMs are timed with their typical-only views, and
 their power is the specification's 3 and 4 mW, so those figures are
 estimates.
@@ -100,11 +109,14 @@ estimates.
 Closed: the interface specification and the plan, the protocol models,
 the full RTL, the reference model and the self-checking bench (eleven
 runs, coverage 99.2% of lines and 97.6% of branches, mutants 96.7% and
-100%), a directed bench of the counters across a core reset that meets a
-completing commit (tb/counter_reset_tb.sv; the coverage and mutant
-checks run it beside the main bench, and fail when it fails, but a
-release counts the main bench alone), constraints for both modes, and the team's own stages from
-floorplan through routing, the ECO stage, fill and GDS. Each stage reruns
+100% in run 17), constraints for both modes, and the team's own stages
+from floorplan through routing, the ECO stage, fill and GDS. The
+core_reset run pulses `rst_n` in the clocks after a commit completes,
+while records are applied, after a local write and after a parity
+error, and every counter and ERROR must then read 0, so a lost reset of
+any register between a counted event and its counter fails it. The
+sign-off's fault check plants one such fault
+(tests/cases/commit_completed_reset.diff) at every level. Each stage reruns
 when the content of its own inputs changes. signoff/pending holds only the rows of `dmu_fast`; the released levels have none.
 
 The RTL is frozen at commit 8717f47, and the outline is fixed in the plan
@@ -151,6 +163,15 @@ Still open, with their figures:
   rules, and the LVS check traces metal to pins, because the kit has no
   LVS deck. The SRAMs are timed with typical-only views, and their power
   is the specification's figure.
+* A lost reset of a register between a link error and ERROR
+  (`err_foreign_q`, `err_overflow_q`, `err_sequence_q`, `err_credit_q`,
+  `err_commit_overflow_q` in the counters) still passes the main bench,
+  because no core reset falls in the clock after a link error (run 17).
+  Sign-off's mutant check keeps one survivor at every level, the read
+  enable of a receive buffer stuck at 1 (`dmu_sequencer.sv`, line 157),
+  which by the RTL's comment only refreshes a buffer output that no lane
+  selects; the sign-off neither proved nor set it aside, and no test
+  catches it.
 
 The late changes are built as two revisions, `dmu_overrun` (an overrun
 flag ORed into `err_irq`) and `dmu_coalesce` (`dmu_overrun` plus
@@ -199,9 +220,9 @@ patched copies, each revision's synthesis with `signoff run --early` and
 its own configuration on that netlist, and the flows of `dmu` and of
 `dmu_fast` through global placement, each with its own checks, the
 floorplan and scan check and `signoff run --early` on the placed
-database. From a fresh clone of commit 85ba772 with an empty HOME it
-passed in 1,370 s (`.ci/run`, niced while a detailed route of the base
-used the cores; 914 s at commit a2b56d5 beside the closing run). Other targets:
+database. From a fresh clone of commit c0958a6 with an empty HOME it
+passed in 961 s (`.ci/run`, niced while the revisions' ECO stages and
+the layout of `dmu_fast` used the cores). Other targets:
 
 | Target | What it does |
 |---|---|
