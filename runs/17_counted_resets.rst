@@ -54,6 +54,13 @@ pulses ``rst_n`` of every unit with nothing offered through the reset:
        of a read of a never-written word, and one clock later
      - every counter and ERROR read 0
 
+In the ``dmu_mask_guard`` copy the mask guard's cases follow the new
+resets. Their 25 mask writes (kind, offset, value, response and value
+read back) are the same as before. The addresses and data of their
+design cycles' random writes, their cycle numbers and the records'
+sequence numbers differ, because the generator draws them after the new
+cycles.
+
 Lost resets
 -----------
 
